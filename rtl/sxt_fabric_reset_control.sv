@@ -1,0 +1,61 @@
+module sxt_fabric_reset_control (
+  input  logic clk_fabric,
+  input  logic rst_fabric_n,
+  input  logic rst_core_n,
+  input  logic test_mode,
+  input  logic core_alive,
+  output logic fabric_ready,
+  output logic port_open,
+  output logic logic_rst_n
+);
+
+  logic fabric_port_n;
+  logic core_port_n;
+  logic core_alive_sync;
+  logic port_reset;
+  logic core_up;
+
+  sxt_reset_sync u_fabric_reset_sync (
+    .clk(clk_fabric),
+    .rst_in_n(rst_fabric_n),
+    .test_mode(test_mode),
+    .rst_out_n(fabric_port_n)
+  );
+
+  // the core reset reaches this domain through plain flops only, and the
+  // ports never change between fabric edges
+  sxt_sync u_core_reset_sync (
+    .clk(clk_fabric),
+    .d(rst_core_n),
+    .q(core_port_n)
+  );
+
+  sxt_sync u_core_alive_sync (
+    .clk(clk_fabric),
+    .d(core_alive),
+    .q(core_alive_sync)
+  );
+
+  assign port_reset = !fabric_port_n || (!test_mode && !core_port_n);
+  assign core_up = test_mode || core_alive_sync;
+
+  // domain state
+  // leave reset only after seeing the core domain in reset, which keeps a
+  // short pulse from reopening the port before the logic behind it is cleared
+  always_ff @(posedge clk_fabric) begin
+    if (port_reset) begin
+      fabric_ready <= 1'b0;
+    end else if (test_mode || !core_alive_sync) begin
+      fabric_ready <= 1'b1;
+    end
+  end
+
+  assign port_open = !port_reset && fabric_ready && core_up;
+
+  // pointer reset
+  // clear the pointers of this side only while the core domain is seen in
+  // reset, because a pointer that jumps under a running reader breaks the gray
+  // code
+  assign logic_rst_n = test_mode ? fabric_port_n : (core_alive_sync || fabric_ready);
+
+endmodule

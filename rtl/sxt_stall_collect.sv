@@ -1,0 +1,23 @@
+module sxt_stall_collect
+  import sxt_pkg::*;
+(
+  input  logic             clk_core,
+  input  logic             rst_n,
+  input  logic [TILES-1:0] tile_stall,
+  output logic             stall
+);
+
+  logic [TILES-1:0] spine_stall;
+
+  // one spine register per tile, then the collector at the west end
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      spine_stall <= '0;
+      stall <= 1'b0;
+    end else begin
+      spine_stall <= tile_stall;
+      stall <= |spine_stall;
+    end
+  end
+
+endmodule
