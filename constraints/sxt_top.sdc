@@ -1,0 +1,91 @@
+source /opt/signoff/sdc.tcl
+
+# clk_core and clk_fabric
+if {![info exists core_period]} {
+  set core_period 943
+}
+if {![info exists fabric_period]} {
+  set fabric_period 1250
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -setup 38 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+
+# test controls
+# Only the sign-off modes hold scan_en and test_mode, through test_case in
+# the mode's file read ahead of this one. The flow leaves both free, since
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, and the gated registers would get no shift hold repair.
+if {[info exists test_case]} {
+  foreach {port value} $test_case {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {out_valid out_data*}]
+
+# on-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+set core_outside [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+proc edge_ports {reference budget inputs outputs {add {}}} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $budget {*}$add [get_ports $inputs]
+    set_input_delay {*}$reference -min 0 {*}$add [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $budget {*}$add [get_ports $outputs]
+    set_output_delay {*}$reference -min 0 {*}$add [get_ports $outputs]
+  }
+}
+
+# ingress, west edge, fabric router adjacent
+edge_ports $fabric_outside 500 {in_valid in_data*} {in_ready}
+
+# egress, east edge, result DMA one block away
+edge_ports $fabric_outside 625 {out_ready} {out_valid out_data*}
+
+# scan and test
+# The outside gets 30% of the period, so that the spine to the far tile fits
+# in front of the tile's own 60% budget. Chain 8 and part of each test
+# control's fanout run on clk_fabric.
+set core_test_budget [expr {0.3 * $core_period}]
+set fabric_test_budget [expr {0.3 * $fabric_period}]
+set core_chain_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set core_chain_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+edge_ports $core_outside $core_test_budget $core_chain_inputs $core_chain_outputs
+edge_ports $fabric_outside $fabric_test_budget {scan_in[8]} {scan_out[8]}
+edge_ports $core_outside $core_test_budget {scan_en test_mode} {}
+edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
+
+# resets
+# rst_core_n and rst_fabric_n are asynchronous and reach only the reset
+# synchronizers and their test_mode bypass, so they get a bound of one core
+# period in place of a clocked budget, and no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# no hold check, since the synchronizers retime each release and the tester
+# holds both resets while the chains shift
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# clock-domain crossings
+# The clocks are asynchronous. Every path between them is a Gray pointer or a
+# reset state into a two-flop synchronizer, or a FIFO word that is read only
+# under a synchronized pointer.
+# Each path is bounded by the shorter period, so that the bits of a pointer
+# arrive within one cycle of each other and a word settles before the pointer
+# that exposes it.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# no hold check between the clocks, since each crossing lands in a synchronizer or a held word
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
