@@ -416,11 +416,14 @@ A query packet becomes a query length write followed by its query beats, and
 the beats carry code 31 at and beyond the length.
 
 Broadcast symbols arrive one per cycle at most and are never refused. A tile
-holds residues in its skid FIFO and raises ``stall_req`` while the FIFO holds
-``SKID_HIGH_WATER`` or more residues, while any flag FIFO or seed FIFO is at its
-high-water mark, or while its age guard is tripped. The top then launches
-nothing from the fourth cycle after ``stall_req`` rises, and every residue
-already launched reaches the tile.
+holds them in its skid FIFO and raises ``stall_req`` while the skid FIFO holds
+``SKID_HIGH_WATER`` or more entries, while any flag FIFO holds
+``FLAG_FIFO_DEPTH``-1 or more vectors or any seed FIFO holds
+``SEED_FIFO_HIGH_WATER`` or more seeds, or while its age guard is tripped (the
+plan gives the guard's rule). ``stall_req`` follows the skid FIFO condition by
+one cycle and the others by at most three. The top then launches nothing from
+the fourth cycle after ``stall_req`` rises, and every residue already launched
+reaches the tile.
 
 The array shifts when a residue is present at the skid FIFO output and no flag
 FIFO is full. A drain marker passes through the skid FIFO like a residue; the

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Cases R1 to R9
+came from that review. Cases R10 to R13 were found later by working further
+cases through the plan as written, and each of them was confirmed to fail
+before its fix. Every fix is now in the plan or in the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With the window SRAM placed between two profile banks whose pins face
+       each other, its 33.6 um length covers part of one bank's pin edge, so
+       the profile read cannot be routed.
+     - high
+     - Each unit is a column of a 16 um logic channel and a stack of bank 0,
+       bank 1 and the window, all R0 with pins facing the channel. The tile
+       grows to about 145 x 164 um and the strip to 180 um.
+     - Tile floorplan run: legal macro placement, every SRAM pin reached at
+       global routing without overflow.
+   * - R2
+     - The array shifts only when a residue arrives, so the last 255 residues
+       before a packet or a pass end never reach the far elements. Their hits
+       are lost, and old residues later meet a new query. A drained state
+       read through registers can also be stale, letting a profile write meet
+       an extension read.
+     - high
+     - Before every packet and at pass end the source launches 255
+       delimiters and a drain marker, and the packet waits for every tile's
+       acknowledgement.
+     - Top bench run ``config_edges``, against the model.
+   * - R3
+     - A guard that counts waiting seeds must be small to protect the
+       window, and then stalls the block on any of 32 units, below 990
+       residues per kilocycle. A unit stuck behind a held egress lets its
+       waiting seeds age out without any stall.
+     - high
+     - An age guard per unit compares the oldest leftmost word it must still
+       read with the tile's newest word, tripping at 120 words of the 127
+       usable.
+     - Top bench runs ``workload`` (throughput figure) and ``egress_hold``;
+       window age assertion.
+   * - R4
+     - A core reset alone empties the ingress FIFO's read side, the fabric
+       side sees room and raises ``in_ready``, and words taken during the
+       reset are lost.
+     - high
+     - Each reset is synchronized into both domains, both FIFO sides clear
+       together, and the ports stay closed until both domains are out of
+       reset.
+     - Top bench runs ``reset_core`` and ``reset_fabric``, each with an
+       access in the first cycle after reset.
+   * - R5
+     - A left extension that reaches a delimiter indexes past the twelve
+       fields of bank 1 and scores unused bits, so a segment runs into the
+       previous sequence or the previous pass.
+     - high
+     - An extension phase ends at any subject code of 24 or above, decided in
+       the select stage, and delimiters are flushed ahead of each pass start.
+     - Top bench run ``delimiter``; extension unit bench with a delimiter in
+       the window.
+   * - R6
+     - With ``scan_en`` held at 1 in the flow's SDC, no clock passes the
+       clock gates, so gated registers get no shift-mode hold repair.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free, and only the sign-off shift
+       mode sets it. Shift hold is reported before routing.
+     - Shift-mode hold at FF in the placed and routed runs; sign-off in mode
+       ``shift``.
+   * - R7
+     - A record chain that alternates at every stage gives tile 7 half of the
+       egress and tiles 0 and 1 one part in 128, so under load the block runs
+       at tile 0's pace.
+     - medium
+     - Stage *k* grants its upstream input *k* times for each local grant,
+       giving every tile one eighth.
+     - Top bench run ``share``.
+   * - R8
+     - A 138 x 160 um tile reaches 57% utilization once taps, the ring and
+       hold buffers are counted, over the 54% target.
+     - medium
+     - The tile is about 145 x 164 um, sized from the cell estimate with taps
+       and hold buffers and confirmed at the trial netlist.
+     - Floorplan check script on the placed tile; sign-off placement figure.
+   * - R9
+     - VDD and VSS bumps alternating on one 50 um grid space each rail's pads
+       100 um apart in a row, and the top's drop roughly doubles to about
+       2.6%, over its 2.0% share.
+     - medium
+     - Each rail has its own 50 um grid, VSS offset by 25 um in both axes,
+       with feed points on the straps under every pad. The split of 1.0% and
+       2.0% stands.
+     - Top sign-off IR with sources at the pads; drop of each level in the
+       run table.
+   * - R10
+     - Held for the plan as written. A pass ends while ``out_ready`` is low
+       and a tile-0 record is still in the chain. The next pass starts, and
+       a tile-7 record of it, fewer stages from the egress, leaves first.
+       Records carry no pass tag, so the host assigns it to the wrong pass.
+     - high
+     - A packet also waits until the record chain and the packer are empty,
+       and a pass end word follows the last record of each pass (interface
+       chapter).
+     - Top bench run ``pass_mix``.
+   * - R11
+     - Held for the plan as written. ``in_ready`` and ``out_valid`` were
+       gated by the core reset synchronizer's output, so a core reset alone
+       changed them between ``clk_fabric`` edges and the router or DMA could
+       go metastable.
+     - high
+     - The ports are driven by fabric flops. The fabric sees a core reset
+       through a two-flop synchronizer, and the core's own reset waits until
+       the ports have closed.
+     - Top bench run ``reset_core``.
+   * - R12
+     - Held for the plan as written. The top's IR analysis has no power for
+       the tiles, since the 1.5 mW rule names SRAM shapes that exist only
+       inside the tiles. The 96 macros alone are 144 mW, about 229 mA at
+       0.63 V, before the tiles' cells.
+     - high
+     - The top counts each tile instance at the tile's full analysed power,
+       its own run's power with its 12 x 1.5 mW. Sign-off's default for a
+       hardened block is its own run's power. Whether that includes the
+       1.5 mW terms is checked when the top's IR analysis first runs, and
+       the case stays open until then.
+     - Top sign-off IR; tile power against the top's per-instance figure in
+       the run table.
+   * - R13
+     - Held for the plan as written. After a core reset alone the remaining
+       beats of an interrupted packet are decoded as a new packet, and a
+       bogus header can swallow the host's next real packet.
+     - high
+     - A header tag marks the first beat of each packet. After either reset,
+       body beats are discarded until a header, and residue words until a
+       pass start.
+     - Top bench run ``reset_core``.

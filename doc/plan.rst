@@ -1,0 +1,618 @@
+Plan
+====
+
+zlarin-sxt is the protein seed-and-extend search block of the genomics
+accelerator. It searches a database stream against eight queries at once, one
+query in each of eight identical tiles, at one database residue per core cycle.
+Each tile finds exact three-residue word matches in a linear array of 256
+elements, merges adjacent hits into seeds and extends the seeds without gaps in
+four X-drop extension units. High-scoring segment records leave the block on a
+64-bit stream. The array, the group merge loop and the parallel extension
+follow *The Research on BLAST Accelerator with Parallel Multi-Seeds Detection
+and Extension*, sections 3 and 4.
+
+The block is built on ASAP7 as two levels. The tile (``sxt_tile``) is hardened
+once and placed eight times, and the top (``sxt_top``) holds the ports, the
+residue source, the broadcast and stall pipelines and the record chain. What is
+seen at the ports and registers, the search rule and the extension unit's
+timing are specified in the interface chapter. This chapter gives the design
+behind them and derives its sizes and margins.
+
+Sizes and limits
+----------------
+
+The values below are the ones that the RTL and the testbenches use. The
+package ``sxt_pkg`` holds every named item under its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derived in
+   * - ``ELEMENTS``, elements per tile
+     - 256 (192 to 256 in steps of 16 accepted)
+     - requirements
+   * - ``GROUP_SIZE``, ``GROUPS``
+     - 16 elements, 16 groups
+     - Units and data flow
+   * - ``UNITS``, extension units per tile
+     - 4
+     - Flag and seed FIFOs
+   * - ``SKID_DEPTH``, ``SKID_HIGH_WATER``
+     - 16 entries, stall at 8 or more
+     - Skid FIFO
+   * - stall loop, condition to first cycle without a launch
+     - 4 cycles (7 allowed)
+     - Skid FIFO
+   * - broadcast depth, source to skid FIFO
+     - 3 register stages
+     - Skid FIFO
+   * - ``FLAG_FIFO_DEPTH``
+     - 4 vectors, stall at 3 or more, array freeze when full
+     - Flag and seed FIFOs
+   * - ``SEED_FIFO_DEPTH``, ``SEED_FIFO_HIGH_WATER``
+     - 4 seeds, stall at 3 or more
+     - Flag and seed FIFOs
+   * - ``WINDOW_WORDS``, usable window
+     - 128 words, 127 words (1,524 residues) readable
+     - Window age guard
+   * - ``GUARD_WORDS``
+     - 120, trip while newest word minus oldest leftmost word is 120 or more
+     - Window age guard
+   * - ``stall_req`` after its condition
+     - 1 cycle for the skid FIFO, at most 3 for the others
+     - Skid FIFO, Window age guard
+   * - largest distance of a window read, by the guard
+     - 123 words (127 allowed)
+     - Window age guard
+   * - record chain weight of stage *k*
+     - *k* upstream grants for each local grant
+     - Record chain
+   * - IR drop, tile and top
+     - 1.0% and 2.0% of the supply
+     - Power
+   * - SRAM power in the IR analysis
+     - 1.5 mW per macro
+     - Power
+   * - ingress and egress FIFOs
+     - 8 entries of 64 bits each
+     - Units and data flow
+
+Units and data flow
+-------------------
+
+A 64-bit ingress word carries a 4-bit tag and either twelve 5-bit residue
+codes or one beat of a configuration packet. Words cross from ``clk_fabric``
+to ``clk_core`` in the ingress FIFO. The packet decoder sends residue words to
+the residue source and applies configuration packets in order with them. The
+source launches one residue per core cycle into the broadcast pipeline, which
+delivers it to all eight tiles at the same depth. Each tile's records travel
+east along the record chain to the egress packer and cross back to
+``clk_fabric`` in the egress FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``sxt_async_fifo``
+     - top
+     - ingress and egress FIFOs, Gray-coded pointers, 8 entries of 64 bits
+   * - ``sxt_packet_decode``
+     - top
+     - separates residue words from packets, orders the flush before each
+       packet and waits for every tile's drain acknowledgement and an empty
+       record chain and packer
+   * - ``sxt_residue_source``
+     - top
+     - unpacks twelve codes a word, skips padding slots, launches one residue
+       per core cycle unless stalled, launches the flush delimiters and drain
+       markers
+   * - broadcast and stall pipeline
+     - top
+     - registered residue broadcast to all tiles, OR of the tile stall
+       requests back to the source
+   * - ``sxt_record_chain``
+     - top
+     - one merge stage per tile, weighted so that every tile gets one eighth
+       of the egress
+   * - ``sxt_egress_pack``
+     - top
+     - places records and pass end words on the egress stream
+   * - ``sxt_reset_sync``, ``sxt_sync``
+     - top
+     - reset synchronizers (asynchronous assertion, synchronous release) and
+       two-flop synchronizers
+   * - ``sxt_tile_input``
+     - tile
+     - port registers and the 16-entry skid FIFO
+   * - ``sxt_element_group``
+     - tile
+     - 16 elements, each a query register, a database shift stage and an
+       equality compare
+   * - ``sxt_group_merge``
+     - tile
+     - flag FIFO and merge loop of one group, one seed per cycle
+   * - ``sxt_seed_fifo``, ``sxt_merge_tree``
+     - tile
+     - seed FIFO of each group, then 2:1 round-robin nodes from 16 groups to
+       8 and to 4 outputs, one for each extension unit
+   * - ``sxt_extend``
+     - tile
+     - ungapped X-drop extension with its subject window and two profile
+       banks
+   * - ``sxt_profile_bank``
+     - tile
+     - wrapper of ``fakeram_256x64``
+   * - ``sxt_window_ram``
+     - tile
+     - wrapper of ``fakeregfile_128x64``
+   * - ``sxt_clock_gate``
+     - both
+     - wrapper of ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``
+
+The query stays fixed in the elements, one position in each, and database
+residues enter the array at element ``ELEMENTS``-1 and move one element
+towards element 0 at each shift. In a cycle, element *i* therefore compares
+query position *i* with database position *n* - (``ELEMENTS``-1) + *i*, where
+*n* is the newest residue in the array, so every element works on one diagonal
+of the comparison matrix. A word hit at element *i* needs equal codes at
+elements *i*-1, *i* and *i*\ +1 in the same cycle, and a run of adjacent word
+hits in one cycle is one diagonal segment. The hits of each group of 16 are
+captured into the group's flag FIFO together with the last flag of the group
+below it, so a run that crosses a group boundary is reported only by the group
+in which it starts. The merge loop takes the first run of the head vector,
+reports it as one seed and clears it, one run per cycle. The search rule that
+this implements is given in the interface chapter.
+
+Seeds queue in the seed FIFO of their group. Every 2:1 node of the merge tree
+holds one seed in its output register, and each of the four tree outputs
+feeds one extension unit, so a unit serves four fixed groups. The unit reads
+the subject residues from its own window copy and the scores from its own
+profile copy, as in the reference document's parallel extension (section
+4.3). Its timing from seed to record is specified in the interface chapter.
+
+The window writer gathers twelve residues in a word register and writes a
+full word when slot 11 arrives. Its next address is always the oldest word.
+
+The array shifts whenever a symbol is present at the skid FIFO output and no
+flag FIFO is full. Each tile counts its own database positions, so the tiles
+need not shift in step.
+
+The ingress carries twelve residues a word, so the source needs one word
+every 12 core cycles, about 11% of the ingress rate at 800 MHz. The egress
+FIFO is written at most once per core cycle and read once per fabric cycle.
+Its 8 entries cover the pointer round trip through the two-flop synchronizers
+(about three cycles of each clock), so a burst of records streams at the
+fabric rate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1.06 GHz
+     - 943 ps
+     - 28 ps
+     - 8 ps
+   * - ``clk_fabric``
+     - 800 MHz
+     - 1,250 ps
+     - 38 ps
+     - 8 ps
+
+The two clocks are asynchronous. Every signal between them passes the ingress
+or egress FIFO or a two-flop synchronizer. Both clocks enter on the west edge.
+``clk_core`` runs along the spine to every tile and to the top's core flops,
+and ``clk_fabric`` runs along the spine to the east end, where the egress FIFO
+is read and the egress ports are registered.
+
+The block has two modes. In ``func``, both clocks run at the frequencies
+above and ``scan_en`` and ``test_mode`` are 0. In ``shift``, both clocks run
+at 10 ns (100 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop is
+scanned except the reset synchronizers and the first stage of each
+synchronizer. Each tile has eight core chains. At the top, core chain *k*
+runs from ``scan_in[k]`` on the west edge through chain *k* of tiles 0 to 7
+and a share of the top's core flops to ``scan_out[k]`` on the east edge. The
+fabric flops form chain 8, so no chain changes clock. With about 8,000 flops
+a tile and 3,000 at the top, a core chain is about 8,300 flops long, which is
+an estimate until the chains are stitched.
+
+Clock gates are placed in the RTL through ``sxt_clock_gate``: one per element
+group on its shift enable, one per FIFO write and one per extension unit
+while idle. OpenSTA passes no clock edge through a gate whose test enable is
+held at 1, so the SDC that the flow repairs against leaves ``scan_en`` free.
+Only the sign-off ``shift`` mode sets it, and shift-mode hold is reported in
+the flow before routing.
+
+Reset
+-----
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous and either one resets the
+whole block. Each is synchronized into both domains with asynchronous
+assertion and synchronous release, in non-scan flops that ``test_mode``
+bypasses, and is distributed as a registered synchronous reset. No scan flop
+of ASAP7 has an asynchronous reset, so every other flop has a synchronous
+reset or none. Both sides of each asynchronous FIFO are cleared while either
+domain is in reset.
+
+``in_ready`` and ``out_valid`` are driven by fabric flops, so the ports close
+on fabric edges only. A core reset alone reaches the fabric domain through a
+two-flop synchronizer, and the core domain's own reset is held back until the
+fabric domain has closed the ports. The sequence, its bounds and what a reset
+discards are specified in the interface chapter.
+
+After release, ``in_ready`` must be high within 20 fabric cycles (25 ns). The
+fabric synchronizer, the core release behind it and the synchronizer that
+returns the core's state to the fabric take about eight fabric cycles and
+three core cycles, which leaves about 12 core cycles for the reset pipeline
+along the spine.
+
+Floorplan
+---------
+
+The block is a strip 180 um high, fixed by the memory-controller column to the
+north and the next search block to the south, and about 1,260 um wide. No
+signal pin is placed on the long edges. Clocks, resets, the ingress port,
+``scan_en``, ``test_mode`` and ``scan_in`` are on the west edge, and the egress
+port and ``scan_out`` on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - west end
+     - 28 x 180
+     - ingress FIFO, packet decoder, residue source, stall collector, reset
+       synchronizers
+   * - tiles 0 to 7
+     - 145 x 164 each, west to east, all R0
+     - ``sxt_tile``
+   * - channels between tiles
+     - about 8 wide, at most 12
+     - power straps and repeaters only
+   * - spine
+     - 12 high, along the south edge under the tiles
+     - broadcast, stall, configuration and reset pipelines, record chain,
+       clock trunks
+   * - east end
+     - 14 x 180
+     - record chain end, egress packer and egress FIFO
+
+Tiles use M1 to M6. The top routes signals on M2 to M7 and has only M7 over
+the tiles, which runs north to south, so signals along the strip run in the
+spine on M4 and M6, and every tile pin is on the tile's south edge facing the
+spine. M8 and M9 carry power only.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile holds 12 SRAMs: eight ``fakeram_256x64`` (16.72 x 42 um, 702.2 um2
+each) as two profile banks per unit, and four ``fakeregfile_128x64`` (8.36 x
+33.6 um, 280.9 um2 each) as the window of each unit. The macro area is
+5,618 + 1,124 = 6,742 um2. The standard cells, with taps and the hold buffers
+at the SRAM inputs, are estimated at 5,800 um2 after repair. Both SRAM shapes
+have every signal pin on M4 along one long edge.
+
+The north part of the tile holds four unit columns side by side. A column is
+a logic channel of about 16 um with the unit's logic, and east of it a stack
+of bank 0, bank 1 and the window SRAM (42 + 42 + 33.6 = 117.6 um high), all
+R0 with their pins facing the channel. Four columns take 4 x (16 + 16.72) =
+131 um of width and 118 um of height. The south band holds the port
+registers, the skid FIFO, the element array as sixteen groups from west to
+east, the merge loops, the seed FIFOs and the merge tree. With a south band of
+about 44 um the core is 162 um high, and a core margin of about 1 um on each
+side makes the tile 164 um high.
+
+At 54% utilization (cells, taps and macros over the core) the core needs
+(5,800 + 6,742) / 0.54 = 23,230 um2, which is 143.4 um of width at 162 um.
+With the margins the tile is 145 x 164 um, and its core of 143 x 162 um gives
+54.1%. The width beyond the four columns, about 12 um, is plain row area. The
+width is
+confirmed against the trial netlist's area, because the cell area is an
+estimate. The channels must leave room for the hold buffers at the SRAM
+inputs, and the tap rule (30 um) is checked on the rows between macros at the
+floorplan.
+
+The tile has 176 signal pins, all on the south edge: the broadcast (8), the
+stall request, the configuration bus and acknowledgement (78), the record
+port (66), ``tile_id`` (3), 16 scan pins, ``scan_en``, ``test_mode``,
+``rst_n`` and ``clk_core``. At 145 um of edge this is one pin per 0.8 um.
+The tile's power pins are on M6.
+
+Strip
+~~~~~
+
+The strip height is 164 um of tile, 12 um of spine and about 4 um of margin,
+180 um in all. The width is 28 + 8 x 145 + 7 x *c* + 14 um for channels of
+width *c*. With the planned 8 um channels this is 1,258 um, an aspect ratio
+of 7.0, and at the 12 um limit it is 1,286 um (7.1).
+
+About 200 signals run along the spine: the broadcast, the stall chain, the
+configuration bus (77 bits), one record bus, and the reset, scan and test
+nets. The 12 um spine gives 250 tracks on M4 (48 nm pitch) and
+187 on M6 (64 nm), so the signals take under half of the tracks and leave
+room for the pipeline registers, the record chain stages and the clock
+trunks. The broadcast and stall pipelines have one register stage at
+mid-strip. The configuration and reset pipelines have as many as timing
+needs, within the reset bound above.
+
+Flow control
+------------
+
+Skid FIFO
+~~~~~~~~~
+
+A tile requests a stall while its skid FIFO holds ``SKID_HIGH_WATER`` (8) or
+more entries. Drain markers and pass start symbols take entries like
+residues. The stall loop from that condition to the source is four cycles:
+
+#. the tile's stall register at its port,
+#. the spine register at mid-strip,
+#. the collector at the west end,
+#. the source, which launches nothing from the next edge.
+
+Residues already launched still arrive. The broadcast has three register
+stages (the source's launch register, the spine register and the tile's port
+register), so at most 4 + 3 = 7 residues enter the skid FIFO after the
+condition first holds. With 8 entries already held, 15 of the 16 entries can
+be filled, and the spare entry is the margin. In general the FIFO holds when
+``SKID_HIGH_WATER`` + loop + broadcast depth is at most ``SKID_DEPTH``, so one
+more register in either pipeline fits and a second does not.
+
+The requirement allows seven cycles from the high-water condition to the hold
+of the broadcast, and the plan uses four. The three spare cycles are kept for
+timing along the strip, but each one used must come out of the skid margin as
+above. The high-water mark sits at half the depth, so after a stall clears the
+array has seven residues to use while the broadcast restarts.
+
+A tile whose flag FIFO is full freezes its own array at once. Its skid FIFO
+then fills, so no hit is lost and no diagonal is skipped.
+
+Flag and seed FIFOs
+~~~~~~~~~~~~~~~~~~~
+
+The seed rate is derived from random protein sequence with the BLOSUM62
+background frequencies. Two residues are equal with probability
+Σ *p*\ :sub:`i`\ :sup:`2` ≈ 0.058, so an element sees a word hit with
+probability 0.058\ :sup:`3` ≈ 2.0e-4 per cycle. Over the 254 elements that
+can hit, a tile produces about 0.05 seeds per cycle, and a group of 16 about
+0.0032. Runs of more than one hit are rare on this background, so seeds and
+word hits are nearly equal in number.
+
+An extension takes 20 to 40 cycles on this background (each phase is its step
+count plus three cycles). Four units then give 0.1 to 0.2 seeds per cycle of
+capacity against 0.05 arriving, a load of about 0.4 on each unit. Each unit
+receives 0.0125 seeds per cycle, and the mean wait for a unit is about ten
+cycles.
+
+The flag FIFO holds 4 vectors. On the background a group captures a vector
+with a hit in about one cycle in 300, and the merge loop clears a one-run
+vector in one cycle, so the FIFO rarely holds more than one. The depth covers
+bursts of vectors with several runs in low-complexity sequence (up to 8 runs
+in one vector of 17 flags). A flag FIFO requests a stall at 3 vectors, one
+before it is full and freezes the array, so the stall usually arrives before
+the freeze.
+
+The seed FIFO holds 4 seeds and requests a stall at 3. The request is early,
+not a guard against loss. Seeds that still arrive take the fourth entry, and
+beyond it the merge loop holds, the flag FIFO fills and the array freezes. A
+queue estimate of the 32 units of the block (Poisson seeds at the rate above,
+one seed in each merge-tree node register) gives a stall fraction that keeps
+the block above 999 residues per kilocycle for extensions of 20 to 40
+cycles, about 996 for 30 to 50 and about 966 for 40 to 60. The estimate
+leaves out the stall latency and depends on the X-drop that the host loads,
+so the throughput goal of 990 rests on the sustained workload run. Without
+the node registers the same estimate falls to about 988 at 20 to 40 cycles,
+so each merge-tree node must hold a seed.
+
+Window age guard
+~~~~~~~~~~~~~~~~
+
+A seed must be extended before the subject residues it can reach leave its
+unit's window. The window holds 128 words of 12 residues, and because the
+writer's next address is always the oldest word, 127 words (1,524 residues)
+are readable. A read of word *w* is valid while the newest word is at most
+*w* + 127.
+
+The leftmost database position that a seed can reach is the one that faces
+query position 0 on its diagonal, its database position minus its query
+position (at least 0). From the array geometry above this is *n* - 255
+(*n* - (``ELEMENTS``-1)) for every seed found while the newest residue is
+*n*. Since 255 = 21 x 12 + 3, a seed's leftmost word is already 21 or 22 words
+behind the newest word when it is captured.
+
+The tile compares its newest word *N* (the word of the newest residue in the
+array) with the leftmost word *L* of every seed that still needs the window:
+the seed of each extension unit (``busy_word`` while ``busy``), the seeds in
+the merge-tree registers, the run in each merge loop, and the heads of the
+flag and seed FIFOs. Within a FIFO the entries are in age order, so the heads
+suffice. The guard trips while *N* - *L* ≥ ``GUARD_WORDS`` (120) for any of
+them and then requests a stall. The difference may be taken on the low 8 bits
+of the word numbers, because it never reaches 256. The guard's own pipeline
+*g*, from the distance to the tripped state, is at most 2 cycles, so
+``stall_req`` follows the distance by at most 3 cycles.
+
+A tripped guard stops the source but not the array, which goes on shifting
+until the skid FIFO is empty. After the condition first holds, at most the
+skid FIFO's 16 entries, the 7 residues of the stall loop and broadcast, and
+one residue per cycle of the guard's own pipeline (*g*) enter the array. For
+*g* up to 2 that is 25 residues, which can advance the newest word by at most
+3 words. The distance therefore stays within 120 + 3 = 123 words, 4 words
+inside the 127 that the window allows. The guard would still be safe with
+*g* up to 60. A limit of 124 would leave no margin, and it would gain only 48
+cycles of queueing, so 120 is neither unsafe nor wasteful.
+
+Between capture and the trip a seed has 120 - 22 = 98 words, about 1,180
+cycles, for queueing and for its own extension. Against a mean wait of about
+ten cycles the guard does not trip on the background workload. It trips when
+the egress is held, because a unit that holds a record accepts no seed and
+its waiting seeds age. The stall then protects them for as long as the hold
+lasts, and the block resumes when the records leave.
+
+A count of waiting seeds is not used as the guard. It would have to assume
+the longest extension for every queued seed, 256 steps and two pipeline
+fills, about 262 cycles, so no more than 1,180 / 262 ≈ 4 seeds could wait for
+a unit. Any of the 32 units reaching that count stalls the whole block, and
+the queue estimate above gives about 930 residues per kilocycle for
+extensions of 20 to 40 cycles and about 830 for 30 to 50, below the goal of
+990. A count also gives no protection when a unit cannot hand on its record
+while the egress is held, because the count then stays low while the waiting
+seeds age without limit.
+
+Record chain
+------------
+
+The record chain has one stage per tile on the spine, from tile 0 in the west
+to tile 7 next to the east end. Stage *k* merges the records of tiles 0 to
+*k*-1, arriving from upstream, with those of tile *k*. When both inputs are
+waiting it grants the upstream input *k* times for each grant of its own
+tile. When only one is waiting, that one is granted. Stage *k* then gives its
+own tile 1/(*k*\ +1) of its output and the upstream tiles *k*/(*k*\ +1), which
+by the same rule one stage before is shared equally among *k* tiles. At the
+output of stage 7 each tile therefore has one eighth of the egress while all
+of them have records waiting. A chain that
+alternated at every stage would give tile 7 one half and tiles 0 and 1 one
+part in 128 each, and under a dense load the shared stall would run the
+block at tile 0's pace.
+
+Before a packet is applied, the decoder waits for the record chain and the
+packer to be empty as well as for every tile's drain acknowledgement. Records
+of two passes therefore never share the chain, and the pass end word leaves
+behind the last record of its pass.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - IR drop limit
+   * - tile
+     - M1 rails, M2 followpins, straps on M5 and M6, power pins on M6
+     - 1.0%
+   * - top
+     - M7 straps joining the tile pins, M8 and M9 straps for power only
+     - 2.0%
+
+The drops of the two levels add, so the limits add up to the block's 3%. The
+tile keeps the smaller share because its grid shares M5 and M6 with signals,
+while the top's M8 and M9 carry power alone and can be made wide.
+
+Every SRAM macro counts 1.5 mW in the IR analysis, beside its Liberty power.
+This is 18 mW a tile and 96 x 1.5 = 144 mW for the block, about 229 mA at
+0.63 V before any standard-cell current. At the top the macros sit inside the
+hardened tiles, so the top's analysis must count each tile instance at the
+tile's full analysed power, which is its own run's power including its
+12 x 1.5 mW. Sign-off's default for a hardened block is its own run's power.
+That this figure includes the 1.5 mW terms is to be confirmed when the top's
+IR analysis first runs.
+
+The top is fed at the chip's bumps and not over every strap. VDD pads of
+16 um on M9 lie on a 50 um grid with centres at (25 + 50 *i*, 25 + 50 *j*) um
+from the strip's lower-left corner, and VSS pads on the same grid offset by
+25 um in both axes, at (50 + 50 *i*, 50 + 50 *j*) um. Every pad that lies wholly
+on the strip is used, about 25 columns of 3 rows, or 75 pads a rail. M9 straps
+run north to south under every pad column and M8 straps east to west under
+every pad row, so each pad sits on a crossing of its own rail's straps.
+Sign-off takes its feed points at the pad centres on those straps.
+
+Each rail thus has a pad every 50 um in both axes. A single checkerboard of
+VDD and VSS on the 50 um grid would space each rail's pads 100 um along a
+row, and was estimated at about 2.6% of drop at the top, over its 2.0% share.
+Giving each rail its own grid halves the area fed by each pad, which is
+expected to bring the top to about 1.3%. Both figures are estimates until the
+top's IR analysis runs.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - core clock
+     - 943 ps at SS, 0.63 V, 100 C with 5% OCV and 28 ps setup uncertainty,
+       hold at FF with 8 ps
+   * - fabric clock
+     - 1,250 ps with 38 ps setup uncertainty, hold 8 ps
+   * - ingress ports (west)
+     - 500 ps input and output delay against ``clk_fabric``
+   * - egress ports (east)
+     - 625 ps input and output delay against ``clk_fabric``
+   * - tile ports
+     - registered in the tile next to the pin; the tile's SDC gives the
+       outside 60% of the period (566 ps) and the tile 377 ps
+   * - stall loop
+     - tile port register, mid-strip register, west collector, source: 4 of
+       the 7 cycles allowed
+   * - broadcast
+     - source, mid-strip register, tile port register: up to about 630 um
+       of spine in each hop
+   * - profile read
+     - SRAM clock to output 218 ps in its typical-only view, derated 10% to
+       240 ps, leaves about 675 ps of the 915 ps after uncertainty for the
+       wire, the window slot select, the bank and residue select and the
+       score register's setup
+   * - merge loop
+     - 17 flags, first run, run length and clear in one cycle
+   * - configuration and reset pipelines
+     - as many spine stages as timing needs; the reset stays within the bound
+       in Reset
+
+The profile and window budgets rest on the SRAMs' typical-only abstract
+views, so they are estimates until sign-off times the routed tile.
+
+Estimates
+---------
+
+Every figure below is an estimate until the trial netlist and the placed
+tile give measured values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top logic
+     - Block
+   * - cells
+     - 26,000
+     - 14,000
+     - 222,000
+   * - flops
+     - about 8,000
+     - about 3,000
+     - about 67,000
+   * - SRAMs
+     - 12
+     - 0
+     - 96
+   * - standard-cell area after repair, with taps and SRAM hold buffers
+     - about 5,800 um2
+     - about 2,500 um2
+     -
+   * - macro area
+     - 6,742 um2
+     -
+     - 53,900 um2
+
+The flop figure of the tile is dominated by the element array (about 11 flops
+an element, 2,800 in all) and the flag and seed FIFOs. At 0.36 um2 for a scan
+flop the tile's flops take about 2,900 um2, roughly half the cell area. The
+element count moves the tile's size. At 192 elements the array and its
+FIFOs shrink by a quarter, while the four unit columns stay as they are.

@@ -1,0 +1,228 @@
+Verification
+============
+
+The block is verified against a reference model written from the interface
+chapter, with three self-checking testbenches: one for the top, one for the
+tile and one for the extension unit. The top testbench is written from the
+interface chapter by an author other than the RTL's. Assertions in the RTL
+check the plan's margins while every bench runs. Sign-off repeats the benches
+on the synthesized and final netlists and measures coverage and mutants. At
+the time of writing none of the items below has been run, and each is marked
+so. Results are recorded in the run table.
+
+Reference model
+---------------
+
+``model/sxt_model.py`` is functional for the whole block and cycle-accurate
+for the extension unit. For a stream of ingress words it gives every segment
+record of each pass, as a set since the order among tiles and units is free,
+and each pass end word with its record count. For a seed and the window and
+profile contents it gives the extension unit's result and the cycle in which
+``rec_valid`` rises or ``seed_ready`` returns, following the timing in the
+interface chapter. The benches neither call the model nor write files, so the
+model writes their stimulus and expected results into ``tests/cases/``, each
+file with a first line that names its generator.
+
+Top testbench
+-------------
+
+``tb/sxt_top_tb.sv`` drives the ingress and egress ports of ``sxt_top`` at the
+stated clock periods and checks every egress word against the model. It also
+checks the port rules of the interface chapter in every run: data held until
+the transfer, no transfer accepted or presented while either domain is in
+reset, and the pass end word after every record of its pass. The runs are
+sign-off's bench runs, and together they must finish within 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 22 16
+
+   * - Run
+     - What it drives and checks
+     - Covers
+     - Status
+   * - ``workload``
+     - Random protein sequence with the BLOSUM62 background frequencies
+       against eight queries, sustained. Checks every record and prints
+       ``FIGURE residues_per_kcycle``, which must be at least 990. Its
+       activity gives the power figure.
+     - throughput goal, R3
+     - not run
+   * - ``dense``
+     - Low-complexity sequence against matching queries, so that every stall
+       source fires: skid high-water mark, full flag FIFO, seed FIFO
+       high-water mark and age guard. Checks every record and no loss.
+     - stall bound, FIFO depths
+     - not run
+   * - ``egress_hold``
+     - Holds ``out_ready`` low for longer than the stream needs to advance
+       1,300 residues while records are waiting, so the age guard must trip,
+       then releases it. Checks every record.
+     - R3
+     - not run
+   * - ``config_edges``
+     - Residue words that end in the last three residues before a query
+       load and before a profile write, with matches in those residues.
+       Checks the records against the model.
+     - R2
+     - not run
+   * - ``delimiter``
+     - Identical words on both sides of a sequence delimiter and at a pass
+       start, and residue words that span a delimiter. Checks that no
+       segment crosses either.
+     - R5
+     - not run
+   * - ``reset_core``
+     - Asserts ``rst_core_n`` alone in mid-traffic, in the middle of a
+       packet, and offers a word in the first cycle after reset ends. Checks
+       that the ports close on fabric edges within 3 cycles, that nothing is
+       accepted while closed, that ``in_ready`` rises within 20 fabric
+       cycles, and that the rest of the interrupted packet is discarded.
+     - R4, R11, R13
+     - not run
+   * - ``reset_fabric``
+     - Asserts ``rst_fabric_n`` alone in mid-traffic and offers a word in the
+       first cycle after reset ends. Same checks as ``reset_core``.
+     - R4
+     - not run
+   * - ``share``
+     - Dense load with every tile producing records and ``out_ready``
+       throttled. Checks each tile's share of egress records against one
+       eighth and reports the longest wait.
+     - R7
+     - not run
+   * - ``pass_mix``
+     - Ends a pass while ``out_ready`` is low and a tile-0 record is in the
+       chain, then starts the next pass with an early tile-7 record. Checks
+       that every record of the first pass leaves before its pass end word
+       and that word before any record of the next pass.
+     - R10
+     - not run
+
+Tile and extension unit testbenches
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Bench
+     - What it checks
+     - Run by
+     - Status
+   * - ``tb/sxt_tile_tb.sv``
+     - One tile through its broadcast, configuration and record ports, with
+       the stall honoured from the fourth cycle after ``stall_req`` rises.
+       Checks the records of each drain against the model in free order and
+       one ``cfg_ack`` for each drain marker. Runs ``workload`` (background
+       sequence), ``dense`` (low complexity, must raise ``stall_req``),
+       ``units`` (all four extension units at work at once) and ``hold``
+       (``rec_ready`` held low and throttled).
+     - sign-off, tile level
+     - not run
+   * - ``tb/sxt_extend_tb.sv``
+     - ``sxt_extend`` alone. Checks every seed-to-record latency and every
+       record field against the model cycle for cycle, for random and
+       BLOSUM62 profiles, long extensions, seeds at the query ends and at
+       database position 0, delimiters in the window, seeds next to the
+       newest residue and records held by ``rec_ready``.
+     - ``scripts/check_latency.sh``
+     - not run
+
+Assertions
+----------
+
+The assertions are in the RTL, disabled during reset, and fail any bench in
+which they fire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Assertion
+     - Property
+     - Status
+   * - seven-cycle stall bound
+     - In ``sxt_top``, no residue is launched in a cycle in which the OR of
+       the tiles' ``stall_req`` has been high for that cycle and the six
+       before it.
+     - not run
+   * - window age
+     - In ``sxt_extend``, every window read of word *w* happens while the
+       tile's newest word is at most *w* + 127.
+     - not run
+   * - skid overflow
+     - In ``sxt_tile_input``, no symbol arrives while the skid FIFO holds
+       ``SKID_DEPTH`` entries.
+     - not run
+
+Sign-off checks on the benches
+------------------------------
+
+Sign-off runs every top bench run on the RTL and, as gate simulation, on the
+synthesized and final netlists from three random starts and from all ones.
+Coverage must reach 90% of lines and of branches over all runs. Of 30 mutants
+drawn over all modules the benches must catch 26, and of 20 more in control
+logic 14. A surviving mutant is answered with a better test. The tile level
+is checked the same way with its own bench.
+
+Project scripts
+---------------
+
+These cover what sign-off does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Check
+     - What it checks
+     - Status
+   * - ``scripts/check_latency.sh``
+     - builds and runs the extension unit bench; fails on any latency or
+       field mismatch, or if the bench cannot run
+     - not run
+   * - ``scripts/check_withdrawn_shape.sh``
+     - no netlist of either level contains ``fakeram_256x128``; a missing
+       netlist fails
+     - not run
+   * - floorplan and scan targets
+     - placed design and flow settings against the plan: 54% tile
+       utilization, keep-outs, pin sides, macro orientation R0, routing
+       layers, scan chains
+     - not run
+   * - scan shift simulation
+     - shifts a pattern through every chain of the final netlist in mode
+       ``shift`` and checks each chain's length and output
+     - not run
+   * - four-state reset simulation
+     - Icarus on the netlist: no control output is unknown after reset
+     - not run
+   * - flat timing
+     - both levels linked with their parasitics and timed together, in
+       every mode and corner
+     - not run
+   * - Vt mix
+     - SLVT cells at most 28% of the cells at each level
+     - not run
+
+Where each runs
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What
+   * - CI, every landing
+     - ``signoff run`` with ``--only lock,design,bench`` at both levels, with
+       mutants once a bench passes and coverage from RTL freeze; the flow
+       through global placement of the tile; ``signoff run --early`` on
+       every level (the placed tile, the top's synthesized netlist); the
+       floorplan and scan target check; ``scripts/check_latency.sh``;
+       ``scripts/check_withdrawn_shape.sh`` on a netlist case that holds the
+       shape, which must fail, and on the synthesized netlists
+   * - ``make signoff``
+     - every level rebuilt from a clean checkout to GDS; the full
+       ``signoff run`` on the tile, then the top; every project script above
+       on the final netlists and databases
