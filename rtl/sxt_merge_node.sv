@@ -12,7 +12,7 @@ module sxt_merge_node #(
   output logic             b_ready,
 
   output logic             out_valid,
-  output logic [WIDTH:0]   out_data,
+  output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
 );
 
@@ -42,10 +42,9 @@ module sxt_merge_node #(
     end
   end
 
-  // the select bit becomes the next bit of the source index
   always_ff @(posedge clk) begin
     if (grant_a || grant_b) begin
-      out_data <= {grant_b, grant_b ? b_data : a_data};
+      out_data <= grant_b ? b_data : a_data;
     end
   end
 

@@ -30,7 +30,6 @@ module sxt_tile
 
   localparam int LEFT_WORDS = (ELEMENTS + RESIDUES_PER_WORD - 1) / RESIDUES_PER_WORD;
   localparam int LEFT_SLOT = LEFT_WORDS * RESIDUES_PER_WORD - ELEMENTS;
-  localparam int LEAVES = 4 * UNITS;
 
   logic                      reset_n;
   logic [2:0]                tile_number;
@@ -83,11 +82,11 @@ module sxt_tile
   logic [GROUPS-1:0]                seed_idle;
 
   // merge tree
-  logic [LEAVES-1:0]                 leaf_valid;
-  logic [LEAVES-1:0][3:0]            leaf_index;
-  logic [LEAVES-1:0][7:0]            leaf_tag_word;
-  logic [LEAVES-1:0][SLOT_BITS-1:0]  leaf_tag_slot;
-  logic [LEAVES-1:0]                 leaf_ready;
+  logic [GROUPS-1:0]                 leaf_valid;
+  logic [GROUPS-1:0][QPOS_BITS-1:0]  leaf_qpos;
+  logic [GROUPS-1:0][7:0]            leaf_tag_word;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]  leaf_tag_slot;
+  logic [GROUPS-1:0]                 leaf_ready;
   logic [UNITS-1:0]                  tree_valid;
   logic [UNITS-1:0][QPOS_BITS-1:0]   tree_qpos;
   logic [UNITS-1:0][7:0]             tree_tag_word;
@@ -248,6 +247,7 @@ module sxt_tile
     logic [7:0]                           seed_tag_word;
     logic [SLOT_BITS-1:0]                 seed_tag_slot;
     logic                                 seed_full;
+    logic [3:0]                           leaf_index;
 
     for (genvar j = 0; j < GROUP_SIZE; j++) begin : g_element
       localparam int ELEMENT = g * GROUP_SIZE + j;
@@ -303,7 +303,7 @@ module sxt_tile
       .push_tag_slot(seed_tag_slot),
       .full(seed_full),
       .seed_valid(leaf_valid[g]),
-      .seed_index(leaf_index[g]),
+      .seed_index(leaf_index),
       .seed_tag_word(leaf_tag_word[g]),
       .seed_tag_slot(leaf_tag_slot[g]),
       .seed_ready(leaf_ready[g]),
@@ -311,21 +311,16 @@ module sxt_tile
       .stall(seed_stall[g]),
       .idle(seed_idle[g])
     );
-  end
 
-  // tree inputs beyond the last group stay empty
-  for (genvar g = GROUPS; g < LEAVES; g++) begin : g_unused_leaf
-    assign leaf_valid[g] = 1'b0;
-    assign leaf_index[g] = '0;
-    assign leaf_tag_word[g] = '0;
-    assign leaf_tag_slot[g] = '0;
+    // seed query position
+    assign leaf_qpos[g] = {(QPOS_BITS - 4)'(g), leaf_index};
   end
 
   sxt_merge_tree u_tree (
     .clk(clk_core),
     .rst_n(reset_n),
     .leaf_valid(leaf_valid),
-    .leaf_index(leaf_index),
+    .leaf_qpos(leaf_qpos),
     .leaf_tag_word(leaf_tag_word),
     .leaf_tag_slot(leaf_tag_slot),
     .leaf_ready(leaf_ready),
