@@ -68,6 +68,14 @@ edge_ports $fabric_outside $fabric_test_budget {scan_in[8]} {scan_out[8]}
 edge_ports $core_outside $core_test_budget {scan_en test_mode} {}
 edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
 
+# The flow times scan_en and test_mode at the functional periods, where they
+# are constant, and they change only under the 10 ns shift clocks. The flow
+# therefore drops their setup checks and keeps their hold checks. Sign-off
+# never reads this exception, because both of its modes hold the two ports.
+if {![info exists test_case]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # resets
 # rst_core_n and rst_fabric_n are asynchronous and reach only the reset
 # synchronizers and their test_mode bypass, so they get a bound of one core
