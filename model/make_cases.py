@@ -153,7 +153,7 @@ class ExtendPlan:
         self.stream_until(accept + duration + 4)
         newest = self.newest_position(accept + duration + 2)
         oldest_word = min(result.reads) // model.RESIDUES_PER_WORD
-        if newest // model.RESIDUES_PER_WORD > oldest_word + 126:
+        if newest // model.RESIDUES_PER_WORD > oldest_word + model.WINDOW_WORDS - 2:
             self.rejected["window"] += 1
             return None
         return result
@@ -173,6 +173,8 @@ class ExtendPlan:
                 break
             accept += 1
         else:
+            # the next seed starts where this one gave up, or it fails the same way
+            self.cycle = accept
             return False
         # a seed offered early waits with seed_valid high while the unit is busy
         offer = accept
@@ -252,13 +254,13 @@ def extend_cases(rng):
     plan.load_profile(random_profile(rng))
     for _ in range(6):
         plan.load_profile(random_profile(rng), 96)
-        plan.configure(rng.randint(3, 256), rng.randint(0, 40),
+        plan.configure(rng.randint(3, model.ELEMENTS), rng.randint(0, 40),
                        rng.choice([0, 1, rng.randint(1, 60), rng.randint(1, 200), 4095]))
         run("random", 70, near_head(), quick_hold)
 
     # profile of a query from BLOSUM62, database with planted query segments
     for _ in range(4):
-        query = random_sequence(rng, rng.choice([256, 200, 120]))
+        query = random_sequence(rng, rng.choice([model.ELEMENTS, model.ELEMENTS - 56, 120]))
         plan.load_profile(blosum_profile(query)[:len(query)])
         plan.configure(len(query), rng.choice([7, 12, 16, 20]), rng.choice([18, 25, 32]))
         state = {"left": 0, "q": 0}
@@ -292,11 +294,11 @@ def extend_cases(rng):
     # small and large X-drop
     for xdrop in (0, 1, 2, 3, 255):
         plan.load_profile(random_profile(rng, -6, 8), 96)
-        plan.configure(rng.randint(100, 256), xdrop, rng.randint(1, 30))
+        plan.configure(rng.randint(100, model.ELEMENTS), xdrop, rng.randint(1, 30))
         run("xdrop", 40, near_head(span=300), quick_hold)
 
     # query ends: first position, empty and one-step right phases, short queries
-    for qlen in (3, 4, 5, 17, 256, 255, 130):
+    for qlen in (3, 4, 5, 17, model.ELEMENTS, model.ELEMENTS - 1, 130):
         plan.load_profile(random_profile(rng, -4, 12), 64)
         plan.configure(qlen, rng.randint(4, 40), rng.randint(1, 20))
 
@@ -312,7 +314,7 @@ def extend_cases(rng):
     for _ in range(6):
         plan.restart_positions()
         plan.load_profile(random_profile(rng, -3, 12), 64)
-        plan.configure(rng.randint(60, 256), rng.randint(10, 80), rng.randint(1, 25))
+        plan.configure(rng.randint(60, model.ELEMENTS), rng.randint(10, 80), rng.randint(1, 25))
 
         def pick_zero(newest):
             if newest < 60:
@@ -330,27 +332,37 @@ def extend_cases(rng):
     plan.code_source = with_stops
     for _ in range(4):
         plan.load_profile(random_profile(rng, -5, 12), 96)
-        plan.configure(rng.randint(40, 256), rng.randint(10, 60), rng.randint(1, 20))
+        plan.configure(rng.randint(40, model.ELEMENTS), rng.randint(10, 60), rng.randint(1, 20))
         run("delimiter", 60, near_head(), quick_hold)
     plan.code_source = residues
 
-    # long extensions that reach the query ends
+    # long extensions that reach the query ends; a step scores 6.5 on average,
+    # so nearly every seed meets the second threshold and some meet the third
     plan.load_profile(random_profile(rng, -2, 15))
-    for _ in range(3):
+    for ceiling in (4095, 4 * model.ELEMENTS, 8 * model.ELEMENTS):
         plan.load_profile(random_profile(rng, -2, 15), 48)
-        plan.configure(256, 255, rng.randint(1, 4095))
+        plan.configure(model.ELEMENTS, 255, rng.randint(1, ceiling))
         run("long", 25, near_head(span=100))
 
     # records held by rec_ready
     plan.load_profile(random_profile(rng, -4, 12), 96)
-    plan.configure(256, 30, 5)
+    plan.configure(model.ELEMENTS, 30, 5)
     run("record_hold", 60, near_head(), lambda: rng.randint(0, 60))
 
     plan.event(max(plan.cycle, plan.horizon) + 20, EV_END, 0)
     plan.events.sort(key=lambda item: (item[0], item[1]))
     assert plan.events[-1][0] < 1 << 28
     events = [(cycle << 76) | (kind << 72) | payload for cycle, kind, payload in chunk_residues(plan.events)]
-    return events, plan.expect, counts, plan.rejected
+
+    # every class must check record fields as well as timing
+    records = {name: 0 for name in EXTEND_CLASSES}
+    for entry in plan.expect:
+        if (entry >> 75) & 1:
+            records[EXTEND_CLASSES[(entry >> 76) & 0xF]] += 1
+    barren = [name for name, count in records.items() if count == 0]
+    if barren:
+        sys.exit("make_cases: no record in extension class " + " ".join(barren))
+    return events, plan.expect, counts, records, plan.rejected
 
 
 # tile cases
@@ -364,6 +376,7 @@ OP_CONFIG = 0x04
 OP_MODE = 0x05
 OP_DELIMITERS = 0x06
 OP_READY_HOLD = 0x07
+OP_SIZE = 0x08
 OP_END = 0xFF
 
 EXPECT_RECORD = 0x01
@@ -380,6 +393,7 @@ class TilePlan:
         self.ops = []
         self.expect = []
         self.launched = False
+        self.op(OP_SIZE, model.ELEMENTS)
 
     def op(self, code, data=0):
         self.ops.append((code << 88) | data)
@@ -467,12 +481,12 @@ def planted_sequence(rng, query, length, rate=0.02, mutation=0.08, span=(8, 60))
 
 def tile_workload(rng):
     plan = TilePlan(rng)
-    query = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
     plan.mode(10, 80)
     plan.query(query)
     plan.profile(blosum_profile(query))
     plan.thresholds(16, 24)
-    plan.query(random_sequence(rng, 256), tile=(TILE_ID + 3) % 8)
+    plan.query(random_sequence(rng, model.ELEMENTS), tile=(TILE_ID + 3) % 8)
     plan.pass_start()
     plan.residues(planted_sequence(rng, query, 3000))
     plan.drain()
@@ -494,7 +508,7 @@ def low_complexity(rng, length, alphabet):
 def tile_dense(rng):
     plan = TilePlan(rng)
     a, c, g = blosum62.code("A"), blosum62.code("C"), blosum62.code("G")
-    query = ([a, a, a, c] * 64)[:256]
+    query = ([a, a, a, c] * model.ELEMENTS)[:model.ELEMENTS]
     plan.mode(0, 60)
     plan.query(query)
     plan.profile(blosum_profile(query))
@@ -505,7 +519,7 @@ def tile_dense(rng):
         plan.residues([a] * rng.randint(4, 10))
         plan.residues(low_complexity(rng, rng.randint(10, 40), [a, a, a, c, g]))
     plan.drain()
-    query = ([a, c] * 128)
+    query = ([a, c] * model.ELEMENTS)[:model.ELEMENTS]
     plan.query(query)
     plan.profile(blosum_profile(query))
     plan.thresholds(30, 300)
@@ -517,7 +531,7 @@ def tile_dense(rng):
 
 def tile_units(rng):
     plan = TilePlan(rng)
-    query = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
     plan.mode(0, 100)
     plan.query(query)
     plan.profile(blosum_profile(query))
@@ -527,7 +541,7 @@ def tile_units(rng):
     for _ in range(3):
         plan.residues(random_sequence(rng, rng.randint(300, 600)))
         copy = list(query)
-        for position in range(15, 256, 16):
+        for position in range(model.GROUP_SIZE - 1, model.ELEMENTS, model.GROUP_SIZE):
             copy[position] = next(code for code in random_sequence(rng, 8) if code != query[position])
         plan.residues(copy)
         plan.residues(random_sequence(rng, 2000))
@@ -537,7 +551,7 @@ def tile_units(rng):
 
 def tile_hold(rng):
     plan = TilePlan(rng)
-    query = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
     plan.query(query)
     plan.profile(blosum_profile(query))
     plan.thresholds(20, 18)
@@ -577,6 +591,7 @@ TOP_IDLE = 0x05
 TOP_SYNC = 0x06
 TOP_MARK_START = 0x07
 TOP_MARK_END = 0x08
+TOP_SIZE = 0x09
 TOP_END = 0xFF
 
 EXPECT_PASS_END = 0x02
@@ -596,6 +611,7 @@ class TopPlan:
         self.rng = rng
         self.block = model.Block()
         self.items = []
+        self.op(TOP_SIZE, model.ELEMENTS)
 
     def op(self, code, data=0):
         self.items.append((code << 64) | data)
@@ -673,7 +689,7 @@ def planted_from(rng, queries, length, rate, mutation=0.12, span=(10, 50)):
 
 def top_workload(rng):
     plan = TopPlan(rng)
-    queries = [random_sequence(rng, 256) for _ in range(model.TILES)]
+    queries = [random_sequence(rng, model.ELEMENTS) for _ in range(model.TILES)]
     plan.mode(100, 100)
     plan.configure(queries, 16, 28)
     plan.words(model.pass_start_packet())
@@ -690,9 +706,9 @@ def top_workload(rng):
 def top_dense(rng):
     plan = TopPlan(rng)
     a, c, g = blosum62.code("A"), blosum62.code("C"), blosum62.code("G")
-    isolated = [a, a, a, c] * 64
-    alternating = [a, c] * 128
-    long_query, filler = split_alphabet(rng, 256)
+    isolated = ([a, a, a, c] * model.ELEMENTS)[:model.ELEMENTS]
+    alternating = ([a, c] * model.ELEMENTS)[:model.ELEMENTS]
+    long_query, filler = split_alphabet(rng, model.ELEMENTS)
     filler_codes = [blosum62.code(letter) for letter in "WYHM"]
     queries = [isolated, isolated, alternating, alternating, long_query, long_query,
                isolated, long_query]
@@ -762,7 +778,7 @@ def with_cuts(rng, segment, every, filler):
 
 def top_egress_hold(rng):
     plan = TopPlan(rng)
-    query, filler = split_alphabet(rng, 256)
+    query, filler = split_alphabet(rng, model.ELEMENTS)
     plan.mode(100, 100)
     plan.configure([query], 30, 40)
     plan.words(model.pass_start_packet())
@@ -774,7 +790,7 @@ def top_egress_hold(rng):
     # hold lasts about 3,700 core cycles, so without a stall the stream would
     # move on by more than the 1,524 usable window residues
     plan.hold_egress(2800)
-    plan.residues(filler(50) + with_cuts(rng, query[20:220], 10, filler) + filler(200)
+    plan.residues(filler(50) + with_cuts(rng, query[20:model.ELEMENTS - 36], 10, filler) + filler(200)
                   + query[100:130] + filler(1800))
     plan.residues(planted_from(rng, [query], 300, 0.04, 0.1))
     plan.words(model.pass_end_packet())
@@ -794,8 +810,8 @@ def top_config_edges(rng):
     plan.mode(100, 100)
 
     # a word at the far elements, in the last three residues before a query load
-    first = with_word(rng, 256, words[0], 250)
-    second = with_word(rng, 256, words[1], 251)
+    first = with_word(rng, model.ELEMENTS, words[0], model.ELEMENTS - 6)
+    second = with_word(rng, model.ELEMENTS, words[1], model.ELEMENTS - 5)
     plan.configure([first], 12, 20)
     plan.words(model.pass_start_packet())
     # residues of the next query are still in the array at the query load:
@@ -830,21 +846,21 @@ def top_config_edges(rng):
 
 def top_delimiter(rng):
     plan = TopPlan(rng)
-    query = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
     plan.mode(100, 100)
     plan.configure([query], 40, 18)
     plan.words(model.pass_start_packet())
 
     # one diagonal cut by a delimiter, with every reserved code
     for stop in (30, 24, 25, 26, 27, 28, 29):
-        start = rng.randint(10, 180)
+        start = rng.randint(10, model.ELEMENTS - 76)
         segment = list(query[start:start + 44])
         segment[22] = stop
         plan.residues(random_sequence(rng, rng.randint(20, 60)) + segment)
 
     # the same word on both sides of a delimiter
     for _ in range(4):
-        start = rng.randint(20, 230)
+        start = rng.randint(20, model.ELEMENTS - 26)
         word = query[start:start + 3]
         left = query[start - 12:start]
         plan.residues(random_sequence(rng, 30) + left + word + [model.DELIMITER] + word
@@ -873,8 +889,8 @@ def top_delimiter(rng):
 
 def top_reset(rng, domain):
     plan = TopPlan(rng)
-    query = random_sequence(rng, 256)
-    second = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
+    second = random_sequence(rng, model.ELEMENTS)
     plan.mode(100, 100)
     plan.configure([query], 16, 24)
     plan.words(model.pass_start_packet())
@@ -916,7 +932,7 @@ def top_reset(rng, domain):
 
 def top_share(rng):
     plan = TopPlan(rng)
-    query, filler = split_alphabet(rng, 256)
+    query, filler = split_alphabet(rng, model.ELEMENTS)
     plan.mode(100, 100)
     plan.configure([query], 8, 40)
     plan.words(model.pass_start_packet())
@@ -927,7 +943,7 @@ def top_share(rng):
     plan.mode(100, 30)
     segments = []
     for _ in range(80):
-        start = rng.randint(0, 240)
+        start = rng.randint(0, model.ELEMENTS - 16)
         segments += filler(3) + query[start:start + 14]
     plan.residues(segments + filler(60))
     plan.words(model.pass_end_packet())
@@ -936,7 +952,7 @@ def top_share(rng):
 
 def top_pass_mix(rng):
     plan = TopPlan(rng)
-    query = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
     plan.mode(100, 100)
     plan.configure([query], 16, 24)
     for length, hold in ((400, 800), (300, 0), (0, 300), (250, 500)):
@@ -958,7 +974,7 @@ def top_pass_mix(rng):
 
 def top_gaps(rng):
     plan = TopPlan(rng)
-    lengths = [256, 200, 64, 3, 17, 130, 255, 100]
+    lengths = [model.ELEMENTS, model.ELEMENTS - 56, 64, 3, 17, 130, model.ELEMENTS - 1, 100]
     queries = [random_sequence(rng, length) for length in lengths]
     plan.mode(100, 50)
     for tile, query in enumerate(queries):
@@ -980,7 +996,8 @@ def top_gaps(rng):
         return table
 
     plan.words(model.profile_packet(rows(queries[0], 100, 50, -4, 9), first=100, tile=0))
-    plan.words(model.profile_packet(rows(queries[6], 250, 10, -2, 12), first=250, tile=6))
+    near_end = model.PROFILE_POSITIONS - 6
+    plan.words(model.profile_packet(rows(queries[6], near_end, 10, -2, 12), first=near_end, tile=6))
     plan.mode(35, 80)
     plan.words(model.pass_start_packet())
     plan.residues(planted_from(rng, queries, 500, 0.06))
@@ -990,8 +1007,8 @@ def top_gaps(rng):
 
 def top_packets(rng):
     plan = TopPlan(rng)
-    query = random_sequence(rng, 256)
-    other = random_sequence(rng, 256)
+    query = random_sequence(rng, model.ELEMENTS)
+    other = random_sequence(rng, model.ELEMENTS)
     plan.mode(100, 100)
 
     # words with other tags, beats with no packet and residues outside a pass
@@ -1005,8 +1022,13 @@ def top_packets(rng):
     cut = model.query_packet(other)
     plan.words(cut[:8])
     plan.words(model.thresholds_packet(16, 22))
-    # a profile packet cut short by a residue word keeps its whole positions
-    changed = [[rng.randint(-6, 10) for _ in range(24)] for _ in range(256)]
+    # a profile packet cut short by a residue word keeps its whole positions;
+    # the loaded query's own residue scores at least 1, so that every segment
+    # has a start
+    changed = [[rng.randint(-6, 10) for _ in range(24)] for _ in range(model.ELEMENTS)]
+    loaded = plan.block.tiles[0].query
+    for position, row in enumerate(changed):
+        row[loaded[position]] = max(1, row[loaded[position]])
     plan.words(model.profile_packet(changed)[:1 + 2 * 40])
     plan.words(model.residue_words(query[:12]))
 
@@ -1050,13 +1072,13 @@ def top_files(out):
 # main
 
 def extend_files(out):
-    events, expect, counts, rejected = extend_cases(random.Random(20240611))
+    events, expect, counts, records, rejected = extend_cases(random.Random(20240611))
     write_hex(os.path.join(out, "extend_events.hex"), 104, events,
               "cycle[103:76] kind[75:72] payload[71:0]")
     write_hex(os.path.join(out, "extend_expect.hex"), 160, expect,
               "accept[159:128] cycles[127:112] busy_word[106:80] class[79:76] record[75] "
               "qstart[74:67] length[66:58] score[57:46] word[45:19] slot[18:15]")
-    return f"extend: {len(expect)} seeds {counts}, rejected {rejected}"
+    return f"extend: {len(expect)} seeds {counts}, records {records}, rejected {rejected}"
 
 
 GROUPS = {"extend": extend_files, "tile": tile_files, "top": top_files}

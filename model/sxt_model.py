@@ -1,8 +1,95 @@
-ELEMENTS = 256
-TILES = 8
+import ast
+import math
+import os
+import re
+
+PACKAGE = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "sxt_pkg.sv"))
+
+
+class PackageError(Exception):
+    """The shared package could not be read or breaks a rule of the interface."""
+
+
+def _literal(text):
+    """A SystemVerilog number: 42, 5'd23, 4'h8, 2'b01."""
+    match = re.fullmatch(r"(\d+)?'([dhbo])([0-9a-fA-F_]+)", text)
+    if not match:
+        return int(text.replace("_", ""))
+    base = {"d": 10, "h": 16, "b": 2, "o": 8}[match.group(2)]
+    return int(match.group(3).replace("_", ""), base)
+
+
+def _evaluate(text, known):
+    text = re.sub(r"\d*'[dhbo][0-9a-fA-F_]+|\b\d+\b",
+                  lambda match: str(_literal(match.group(0))), text)
+    operators = {ast.Add: lambda a, b: a + b, ast.Sub: lambda a, b: a - b,
+                 ast.Mult: lambda a, b: a * b, ast.Div: lambda a, b: a // b,
+                 ast.Mod: lambda a, b: a % b}
+
+    def walk(node):
+        if isinstance(node, ast.Expression):
+            return walk(node.body)
+        if isinstance(node, ast.Constant) and isinstance(node.value, int):
+            return node.value
+        if isinstance(node, ast.Name) and isinstance(known.get(node.id), int):
+            return known[node.id]
+        if isinstance(node, ast.BinOp) and type(node.op) in operators:
+            return operators[type(node.op)](walk(node.left), walk(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -walk(node.operand)
+        raise PackageError(f"cannot evaluate '{text}'")
+
+    return walk(ast.parse(text, mode="eval"))
+
+
+def read_package(path=PACKAGE):
+    """Values of the package's localparam lines, in the order they stand."""
+    line_pattern = re.compile(r"\s*localparam\s+(?:int|logic(?:\s*\[[^\]]*\])?)\s+(\w+)\s*=\s*([^;]+);")
+    values = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = line_pattern.match(line)
+                if not match:
+                    continue
+                # a line that cannot be evaluated only fails when it is needed
+                try:
+                    values[match.group(1)] = _evaluate(match.group(2).strip(), values)
+                except (PackageError, SyntaxError, ZeroDivisionError):
+                    values[match.group(1)] = PackageError(
+                        f"{path}: cannot evaluate {match.group(1)} = {match.group(2).strip()}")
+    except OSError as error:
+        raise PackageError(f"{path}: {error.strerror}") from error
+    return values
+
+
+def _parameter(values, name):
+    if name not in values:
+        raise PackageError(f"{PACKAGE}: no localparam {name}")
+    if isinstance(values[name], PackageError):
+        raise values[name]
+    return values[name]
+
+
+_package = read_package()
+ELEMENTS = _parameter(_package, "ELEMENTS")
+QUERY_BEATS = _parameter(_package, "QUERY_BEATS")
+GROUP_SIZE = _parameter(_package, "GROUP_SIZE")
+UNITS = _parameter(_package, "UNITS")
+TILES = _parameter(_package, "TILES")
+WINDOW_WORDS = _parameter(_package, "WINDOW_WORDS")
+
 RESIDUES_PER_WORD = 12
+PROFILE_POSITIONS = 256
 FLUSH_DELIMITERS = ELEMENTS - 1
-QUERY_BEATS = (ELEMENTS + 11) // 12
+
+# the interface's formats hold these sizes
+if not 3 <= ELEMENTS <= PROFILE_POSITIONS:
+    raise PackageError(f"ELEMENTS = {ELEMENTS} is outside 3 to {PROFILE_POSITIONS}")
+if QUERY_BEATS != math.ceil(ELEMENTS / RESIDUES_PER_WORD):
+    raise PackageError(f"QUERY_BEATS = {QUERY_BEATS} does not carry {ELEMENTS} elements")
+if TILES != 8:
+    raise PackageError(f"TILES = {TILES}, the record's tile field holds 8")
 
 FIRST_STOP_CODE = 24
 DELIMITER = 30
@@ -198,7 +285,7 @@ def find_seeds(query, qlen, db, low, high):
 class Tile:
     def __init__(self, tile_id):
         self.tile_id = tile_id
-        self.profile = [[None] * 24 for _ in range(ELEMENTS)]
+        self.profile = [[None] * 24 for _ in range(PROFILE_POSITIONS)]
         self.reset()
 
     def reset(self):
@@ -216,6 +303,8 @@ class Tile:
                 if element < ELEMENTS:
                     self.query[element] = code
         elif kind in (CFG_PROFILE_LOW, CFG_PROFILE_HIGH):
+            if addr >= PROFILE_POSITIONS:
+                raise ModelError(f"profile write to position {addr}")
             base = 0 if kind == CFG_PROFILE_LOW else 12
             for slot in range(RESIDUES_PER_WORD):
                 self.profile[addr][base + slot] = signed5(data >> (5 * slot))
@@ -327,7 +416,7 @@ class Block:
                            "beats": QUERY_BEATS, "length": length}
         elif kind == PACKET_PROFILE:
             count = (word >> 35) & 0x1FF
-            if not 1 <= count <= ELEMENTS:
+            if not 1 <= count <= PROFILE_POSITIONS:
                 raise ModelError(f"profile count {count}")
             self.packet = {"kind": kind, "tiles": self.targets(word), "beat": 0,
                            "beats": 2 * count, "first": (word >> 44) & 0xFF}
@@ -359,7 +448,7 @@ class Block:
                 tile.write(CFG_QUERY, beat, pack_codes(codes))
         else:
             position = packet["first"] + beat // 2
-            if position < ELEMENTS:
+            if position < PROFILE_POSITIONS:
                 kind = CFG_PROFILE_LOW if beat % 2 == 0 else CFG_PROFILE_HIGH
                 for tile in packet["tiles"]:
                     tile.write(kind, position, payload)

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/verif/latency
+build=${LATENCY_BUILD:-$root/build/verif/latency}
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 jobs=${JOBS:-4}
 

@@ -14,6 +14,7 @@ module sxt_tile_tb;
   localparam logic [7:0] OP_MODE = 8'h05;
   localparam logic [7:0] OP_DELIMITERS = 8'h06;
   localparam logic [7:0] OP_READY_HOLD = 8'h07;
+  localparam logic [7:0] OP_SIZE = 8'h08;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [7:0] EXPECT_RECORD = 8'h01;
@@ -97,6 +98,12 @@ module sxt_tile_tb;
     while (expect_count < EXPECT_LIMIT && expected[expect_count] !== '1) expect_count++;
     if (op_count == 0 || ops[op_count - 1][95:88] != OP_END) begin
       $display("cases of test %s not read", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (ops[0][95:88] != OP_SIZE || ops[0][15:0] != 16'(ELEMENTS)) begin
+      $display("cases of test %s are not for ELEMENTS = %0d; regenerate them with model/make_cases.py",
+               test_name, ELEMENTS);
       $display("BENCH FAIL");
       $finish;
     end
@@ -333,6 +340,7 @@ module sxt_tile_tb;
             hold_until = cycle + int'(ops[op_index][31:0]);
             op_index++;
           end
+          OP_SIZE: op_index++;
           OP_MODE: begin
             gap_percent = int'(ops[op_index][7:0]);
             ready_percent = int'(ops[op_index][15:8]);

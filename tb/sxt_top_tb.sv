@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module sxt_top_tb;
+  import sxt_pkg::*;
 
   localparam int ITEM_LIMIT = 16384;
   localparam int EXPECT_LIMIT = 4096;
@@ -17,6 +18,7 @@ module sxt_top_tb;
   localparam logic [7:0] TOP_SYNC = 8'h06;
   localparam logic [7:0] TOP_MARK_START = 8'h07;
   localparam logic [7:0] TOP_MARK_END = 8'h08;
+  localparam logic [7:0] TOP_SIZE = 8'h09;
   localparam logic [7:0] TOP_END = 8'hFF;
 
   localparam logic [7:0] EXPECT_RECORD = 8'h01;
@@ -132,6 +134,12 @@ module sxt_top_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (items[0][71:64] != TOP_SIZE || items[0][15:0] != 16'(ELEMENTS)) begin
+      $display("cases of test %s are not for ELEMENTS = %0d; regenerate them with model/make_cases.py",
+               test_name, ELEMENTS);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // egress records against the model
@@ -233,9 +241,9 @@ module sxt_top_tb;
   function automatic int residues_of(input logic [63:0] word);
     int count;
     count = 0;
-    if (word[63:60] == 4'h1) begin
-      for (int slot = 0; slot < 12; slot++) begin
-        if (word[5 * slot +: 5] != 5'd31) count++;
+    if (word[63:60] == TAG_RESIDUES) begin
+      for (int slot = 0; slot < RESIDUES_PER_WORD; slot++) begin
+        if (word[5 * slot +: 5] != CODE_PAD) count++;
       end
     end
     return count;
@@ -262,6 +270,7 @@ module sxt_top_tb;
           item++;
         end
         TOP_RESUME: return;
+        TOP_SIZE: item++;
         TOP_OUT_HOLD: begin
           out_hold_until = fabric_cycle + int'(items[item][31:0]);
           item++;
@@ -459,10 +468,10 @@ module sxt_top_tb;
 
   task automatic finish_run();
     int window;
-    int counts [8];
-    int wait_records [8];
-    int wait_cycles [8];
-    int last_index [8];
+    int counts [TILES];
+    int wait_records [TILES];
+    int wait_cycles [TILES];
+    int last_index [TILES];
     int low;
     int high;
     void'(groups_done_before(0));
@@ -480,7 +489,7 @@ module sxt_top_tb;
     // egress share among tiles while every tile has records waiting
     if (test_name == "share") begin
       window = share_tile.size() / 2;
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < TILES; t++) begin
         counts[t] = 0;
         wait_records[t] = 0;
         wait_cycles[t] = 0;
@@ -496,9 +505,9 @@ module sxt_top_tb;
         end
         last_index[t] = i;
       end
-      low = window / 8 - (window / 32 > 3 ? window / 32 : 3);
-      high = window / 8 + (window / 32 > 3 ? window / 32 : 3);
-      for (int t = 0; t < 8; t++) begin
+      low = window / TILES - (window / 32 > 3 ? window / 32 : 3);
+      high = window / TILES + (window / 32 > 3 ? window / 32 : 3);
+      for (int t = 0; t < TILES; t++) begin
         $display("share: tile %0d sent %0d of the first %0d records, longest wait %0d records (%0d fabric cycles)",
                  t, counts[t], window, wait_records[t], wait_cycles[t]);
         if (counts[t] < low || counts[t] > high) begin
@@ -506,7 +515,7 @@ module sxt_top_tb;
         end
         // with every tile holding records each sends one record in eight, so
         // none waits longer than two rounds
-        if (wait_records[t] > 15) begin
+        if (wait_records[t] > 2 * TILES - 1) begin
           fail($sformatf("tile %0d waited for %0d records of other tiles", t, wait_records[t]));
         end
       end
