@@ -1,7 +1,7 @@
 package sxt_pkg;
 
   // array size
-  localparam int ELEMENTS = 256;
+  localparam int ELEMENTS = 192;
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = ELEMENTS / GROUP_SIZE;
   localparam int UNITS = 4;
