@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Cases R1 to R9
 came from that review. Cases R10 to R13 were found later by working further
 cases through the plan as written, and each of them was confirmed to fail
-before its fix. Every fix is now in the plan or in the interface chapter.
+before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
+192. Every fix is now in the plan or in the interface chapter.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +28,15 @@ before its fix. Every fix is now in the plan or in the interface chapter.
      - Tile floorplan run: legal macro placement, every SRAM pin reached at
        global routing without overflow.
    * - R2
-     - The array shifts only when a residue arrives, so the last 255 residues
-       before a packet or a pass end never reach the far elements. Their hits
-       are lost, and old residues later meet a new query. A drained state
-       read through registers can also be stale, letting a profile write meet
-       an extension read.
+     - The array shifts only when a residue arrives, so the last
+       ``ELEMENTS``-1 residues before a packet or a pass end never reach the
+       far elements. Their hits are lost, and old residues later meet a new
+       query. A drained state read through registers can also be stale,
+       letting a profile write meet an extension read.
      - high
-     - Before every packet and at pass end the source launches 255
-       delimiters and a drain marker, and the packet waits for every tile's
-       acknowledgement.
+     - Before every packet and at pass end the source launches
+       ``ELEMENTS``-1 delimiters and a drain marker, and the packet waits for
+       every tile's acknowledgement.
      - Top bench run ``config_edges``, against the model.
    * - R3
      - A guard that counts waiting seeds must be small to protect the
@@ -88,7 +89,7 @@ before its fix. Every fix is now in the plan or in the interface chapter.
        hold buffers are counted, over the 54% target.
      - medium
      - The tile is about 145 x 164 um, sized from the cell estimate with taps
-       and hold buffers and confirmed at the trial netlist.
+       and hold buffers. Its width is set from the synthesized netlist's area.
      - Floorplan check script on the placed tile; sign-off placement figure.
    * - R9
      - VDD and VSS bumps alternating on one 50 um grid space each rail's pads
@@ -142,3 +143,11 @@ before its fix. Every fix is now in the plan or in the interface chapter.
        body beats are discarded until a header, and residue words until a
        pass start.
      - Top bench run ``reset_core``.
+   * - R14
+     - A tile with fewer than 16 groups left extension unit 3 without seeds,
+       because each unit was fed by the fixed groups 4\ *u* to 4\ *u*\ +3. At
+       192 elements there are 12 groups.
+     - high
+     - Group *g* feeds unit *g* mod 4, so every unit has 3 or 4 groups from
+       192 to 256 elements, and a short query also reaches every unit.
+     - Tile bench run ``units`` at 192, all four units at once.

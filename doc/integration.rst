@@ -2,7 +2,8 @@ Integration
 ===========
 
 ``sxt_top`` is one of the eight search blocks of the accelerator chip. It is
-a hardened strip of about 1,260 x 180 um that sits between the
+a hardened strip 180 um high and, by the plan's estimate, about 1,260 um
+wide, which sits between the
 memory-controller column to the north and the next search block to the south.
 It contains eight placements of the hardened tile ``sxt_tile`` and the top
 logic. This chapter lists what the chip needs from the block and what the
@@ -108,11 +109,12 @@ Both resets are asynchronous and active low, and either one resets the whole
 block. The chip must keep both clocks running while either reset is low and
 hold each reset low for at least 8 cycles of the slower clock (10 ns in
 functional mode, 80 ns in shift mode). The block closes its ports on
-``clk_fabric`` edges before its core is reset, and ``in_ready`` is high no
-later than 20 fabric cycles after the later reset rises. After any reset the
-host must load queries, profiles and thresholds again and send a pass start
-packet before residue words, since the block discards residue words until a
-pass is open.
+``clk_fabric`` edges before its core is reset, from the next fabric edge after
+``rst_fabric_n`` falls and at most 4 fabric edges after ``rst_core_n`` falls.
+``in_ready`` is high no later than 20 fabric cycles after the later reset
+rises. After any reset the host must load queries, profiles and thresholds
+again and send a pass start packet before residue words, since the block
+discards residue words until a pass is open.
 
 In ``test_mode`` the reset synchronizers are bypassed and each domain's reset
 follows its own port directly, so the tester controls reset timing.
@@ -141,8 +143,9 @@ Shift mode needs ``scan_en`` = 1, ``test_mode`` = 1 and both clocks at 100 MHz.
 Functional mode needs ``scan_en`` = 0 and ``test_mode`` = 0. Reset
 synchronizers and the first stage of every synchronizer are not on a chain.
 ASAP7's scan flop has only an inverting output, so data inverts along a
-chain. The chain lengths and polarities are taken from the stitched netlist,
-and the core chains are expected to be about 8,300 flops long.
+chain. A core chain holds about the flops of one tile and an eighth of the
+top's core flops. The chain lengths and polarities are taken from the
+stitched netlist.
 
 Power
 -----
@@ -181,6 +184,13 @@ under ``build/flow/``. The SDC views are the committed constraints in
 ``constraints/``. For each level a mode file (``sxt_tile_func.sdc``,
 ``sxt_tile_shift.sdc`` and the top's alike) is read ahead of the level's own
 file (``sxt_tile.sdc``, ``sxt_top.sdc``).
+
+The level files hold one exception for the flow alone. Without a mode file
+the flow would time ``scan_en`` and ``test_mode`` at the functional period,
+although they are constant in functional mode and change only under the
+10 ns shift clock, so their setup checks are dropped and their hold checks
+kept. Both mode files hold the two ports by case analysis, so the exception
+is not applied in any view, and the chip's constraints need none like it.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,10 @@ port. This chapter gives what is seen at the ports and registers of the block
 (``sxt_extend``), fully enough to verify each of them. Sizes and margins are
 derived in the plan.
 
+A tile holds ``ELEMENTS`` query elements, which is 192 in this design (package
+``sxt_pkg``). The query capacity follows it, and every figure below that
+depends on it is given in terms of ``ELEMENTS`` with its value at 192.
+
 Clocks and resets
 -----------------
 
@@ -37,14 +41,16 @@ returns the whole block to its reset state. The sequence is as follows.
    edge. The core domain enters reset asynchronously.
 #. ``rst_core_n`` falls. The fabric domain sees it through a two-flop
    synchronizer and enters reset, so ``in_ready`` and ``out_valid`` fall on a
-   ``clk_fabric`` edge, at most 3 fabric edges after ``rst_core_n`` falls.
-   The core domain enters reset only after the fabric domain has, through a
+   ``clk_fabric`` edge, at most 4 fabric edges after ``rst_core_n`` falls.
+   This is the third edge, or the fourth when ``rst_core_n`` falls too close
+   to an edge for the first synchronizer stage to capture it. The core domain
+   enters reset only after the fabric domain has closed both ports, through a
    second two-flop synchronizer. No port signal changes between clock edges.
-#. When both resets are high again, the fabric domain leaves reset, then the
-   core domain, and ``in_ready`` may rise only once the fabric domain has seen
-   the core domain out of reset. ``in_ready`` is high no later than 20 fabric
-   cycles after the later of the two resets rises, provided the ingress FIFO
-   is empty.
+#. When both resets are high again, the fabric domain leaves reset with its
+   ends of both FIFOs cleared, and the core domain follows. ``in_ready`` may
+   rise only once the fabric domain has seen the core domain out of reset.
+   ``in_ready`` is high no later than 20 fabric cycles after the later of the
+   two resets rises, provided the ingress FIFO is empty.
 
 A word that completes a transfer before ``in_ready`` falls is accepted and then
 discarded by the reset, along with the contents of both FIFOs, any partly
@@ -210,8 +216,9 @@ Header bits 59 to 56 give the packet type, bit 55 selects all tiles, and bits
      - Body beats
    * - 1
      - query
-     - length in bits 51 to 43 (1 to 256)
-     - 22 beats; beat *b* slot *j* loads element 12\ *b*\ +\ *j*
+     - length in bits 51 to 43 (1 to ``ELEMENTS``)
+     - ceil(``ELEMENTS``/12) beats (16 at 192); beat *b* slot *j* loads
+       element 12\ *b*\ +\ *j*
    * - 2
      - profile
      - first position in bits 51 to 44, count in bits 43 to 35 (1 to 256)
@@ -232,27 +239,41 @@ Header bits 59 to 56 give the packet type, bit 55 selects all tiles, and bits
 
 Scores in a profile beat are 5-bit two's complement (-16 to 15). A query
 element at or beyond the length is loaded as code 31 whatever the beat holds.
-Elements 256 to 263 of the last beat are ignored. A profile position beyond 255
-is not written.
+Slots of the last beat at or beyond ``ELEMENTS`` are ignored (at 192 the 16
+beats fill exactly 192 slots). The profile is 256 positions deep whatever
+``ELEMENTS`` is. Positions at or beyond ``ELEMENTS`` are written but never
+read, and a position beyond 255 is not written.
 
 Every packet is applied in order with the residue words around it. Before it
-is applied, the residue source flushes the arrays: it launches 255 delimiter
-codes (ELEMENTS-1) and then a drain marker, and the packet waits until every
-tile has acknowledged the marker and the record chain and egress packer are
-empty. Records of residues that arrived before a packet therefore leave before
-any record of residues after it. The flush is skipped when no residue has been
-launched since the last one.
+is applied, the residue source flushes the arrays: it launches ``ELEMENTS``-1
+delimiter codes (191) and then a drain marker, and the packet waits until
+every tile has acknowledged the marker and the record chain and egress packer
+are empty. Records of residues that arrived before a packet therefore leave
+before any record of residues after it. The flush is skipped when no residue
+has been launched since the last one.
 
 A pass start packet sets every tile's database position to 0 and opens the
 pass. A pass end packet closes it, and once its flush is complete, one pass end
 word is sent on the egress behind the last record of the pass. Packets other
-than pass start and pass end may arrive inside or outside a pass; a query,
+than pass start and pass end may arrive inside or outside a pass. A query,
 profile or thresholds packet inside a pass ends the database sequence at that
 point, since the flush delimiters take positions.
 
-A body beat with no packet open is discarded. A header or residue word that
-arrives before a packet's last body beat aborts that packet; the beats already
-applied stand, and the header or residue word is then handled as usual.
+A pass start packet inside an open pass is flushed like any packet and then
+sets the positions to 0 again, and the pass stays open. A pass end packet
+outside a pass is also flushed and also sends a pass end word. The record
+count of a pass end word covers every record sent since the previous pass end
+word (or reset), so it runs on across a pass start inside a pass, and it is 0
+for a pass end outside a pass unless records were sent since the last one.
+
+Configuration beats are applied as they arrive. A body beat with no packet
+open is discarded. A header or residue word that arrives before a packet's
+last body beat aborts that packet. The beats already applied stand, and the
+header or residue word is then handled as usual. A query packet cut short in
+this way keeps the length that its header announced, because the length is
+written before the first beat. A header of an unknown packet type (0, or 6 to
+15) also aborts an open packet and is then discarded without a flush. Words
+with an unknown tag are discarded and do not abort an open packet.
 
 Egress words
 ------------
@@ -281,7 +302,8 @@ Egress words
    * - 29 to 0
      - database position of the segment's first residue, counted from 0 at
        the pass start
-     - number of segment records sent in the pass, modulo 2\ :sup:`30`
+     - number of segment records sent since the previous pass end word,
+       modulo 2\ :sup:`30`
 
 Records of one pass leave in a free order among tiles and units. The pass end
 word leaves after every record of its pass and before any record of the next.
@@ -309,6 +331,11 @@ with the score and best equal to the left phase's best, with the segment end at
 the step at the last query position (length - 1) and is empty when *q*\ +3
 reaches the length. A record is produced when the best score is at least the
 threshold.
+
+When the left phase never raises the best above 0, the segment starts at the
+position after the seed word, query position *q*\ +3 and the seed's database
+position + 3. If the right phase does not raise the best either, the segment
+has length 0 and score 0, which gives a record only with a threshold of 0.
 
 Tile interface
 --------------
@@ -423,14 +450,18 @@ holds them in its skid FIFO and raises ``stall_req`` while the skid FIFO holds
 plan gives the guard's rule). ``stall_req`` follows the skid FIFO condition by
 one cycle and the others by at most three. The top then launches nothing from
 the fourth cycle after ``stall_req`` rises, and every residue already launched
-reaches the tile.
+reaches the tile. Through the same pipeline, the top resumes launching in the
+fourth cycle after the last tile's ``stall_req`` falls.
 
 The array shifts when a residue is present at the skid FIFO output and no flag
 FIFO is full. A drain marker passes through the skid FIFO like a residue; the
 tile pulses ``cfg_ack`` once the marker has reached the array's input, every
 residue before it has left the array, and no seed or record of those residues
-is queued, being extended or held. A pass start symbol sets the tile's position
-to 0 once every residue before it has been written to the window.
+is queued, being extended or held. The residues ahead of a marker leave the
+array only as later symbols push them out, so a tile needs ``ELEMENTS``-1
+delimiter codes (191) ahead of each drain marker. The top always sends them.
+A pass start symbol sets the tile's position to 0 once every residue before it
+has been written to the window.
 
 ``rec_valid`` holds with ``rec_data`` until ``rec_ready`` is high at an edge.
 
@@ -444,7 +475,7 @@ Tile registers
      - Width
      - Written by
      - Reset
-   * - query element *i*
+   * - query element *i*, 0 to ``ELEMENTS``-1
      - 5
      - query beat *i*/12, slot *i* mod 12
      - 31
@@ -461,7 +492,7 @@ Tile registers
      - thresholds write
      - 4095
    * - profile, per unit
-     - 256 x 120
+     - 256 x 120, positions from ``ELEMENTS`` on never read
      - profile writes, to all four units
      - not reset
    * - database position
@@ -539,11 +570,14 @@ specification and is checked cycle by cycle.
    * - ``busy_word``
      - out
      - 27
-     - word of the leftmost database position that the unit's seed can reach
+     - word of max(seed database position - ``seed_qpos``, 0), the leftmost
+       position that the unit's seed can reach
    * - ``busy``
      - out
      - 1
-     - a seed is held or being extended
+     - high from the cycle after a seed is accepted, low again from the cycle
+       after its record is taken, or from the cycle in which ``seed_ready``
+       rises when there is no record
    * - ``rec_valid``, ``rec_ready``
      - out, in
      - 1
@@ -564,18 +598,18 @@ the registers, so the SRAM never reads and writes one address in one cycle.
 A read of word *w* is valid while the newest word is at most *w* + 127.
 
 Timing. A seed is accepted at the edge that ends cycle 0, when ``seed_valid``
-and ``seed_ready`` are both high. ``seed_ready`` is high only when the unit
-holds no seed and no record. The left phase occupies cycles 1 to *L*, the
-right phase cycles *L*\ +1 to *L*\ +\ *R*, and ``rec_valid`` rises in cycle
-*L*\ +\ *R*\ +1 when a record is produced. Otherwise ``seed_ready`` is high
-again in cycle *L*\ +\ *R*\ +1. With *K* the number of steps of a phase up to
-and including the step that ends it, a phase takes *K*\ +3 cycles, and an empty
-right phase takes 0. Each step's profile address and window address are
-registered in one cycle, the SRAMs are read in the next, and the selected
-score is registered at its end, as in the original single profile SRAM of 256
-words of 128 bits. The steps issued after the ending step are discarded.
-After ``rec_valid`` and ``rec_ready`` meet, ``seed_ready`` is high in the next
-cycle.
+and ``seed_ready`` are both high. ``seed_ready`` is high whenever the unit
+holds no seed and no record, also during profile writes. The left phase
+occupies cycles 1 to *L*, the right phase cycles *L*\ +1 to *L*\ +\ *R*, and
+``rec_valid`` rises in cycle *L*\ +\ *R*\ +1 when a record is produced.
+Otherwise ``seed_ready`` is high again in cycle *L*\ +\ *R*\ +1. With *K* the
+number of steps of a phase up to and including the step that ends it, a phase
+takes *K*\ +3 cycles, and an empty right phase takes 0. Each step's profile
+address and window address are registered in one cycle, the SRAMs are read in
+the next, and the selected score is registered at its end, as in the original
+single profile SRAM of 256 words of 128 bits. The steps issued after the
+ending step are discarded. After ``rec_valid`` and ``rec_ready`` meet,
+``seed_ready`` is high in the next cycle.
 
 Ordering and conflicts
 ----------------------

@@ -3,13 +3,13 @@ Plan
 
 zlarin-sxt is the protein seed-and-extend search block of the genomics
 accelerator. It searches a database stream against eight queries at once, one
-query in each of eight identical tiles, at one database residue per core cycle.
-Each tile finds exact three-residue word matches in a linear array of 256
-elements, merges adjacent hits into seeds and extends the seeds without gaps in
-four X-drop extension units. High-scoring segment records leave the block on a
-64-bit stream. The array, the group merge loop and the parallel extension
-follow *The Research on BLAST Accelerator with Parallel Multi-Seeds Detection
-and Extension*, sections 3 and 4.
+query in each of eight identical tiles, at one database residue per core
+cycle. Each tile finds exact three-residue word matches in a linear array of
+``ELEMENTS`` (192) elements, merges adjacent hits into seeds and extends the
+seeds without gaps in four X-drop extension units. High-scoring segment
+records leave the block on a 64-bit stream. The array, the group merge loop
+and the parallel extension follow *The Research on BLAST Accelerator with
+Parallel Multi-Seeds Detection and Extension*, sections 3 and 4.
 
 The block is built on ASAP7 as two levels. The tile (``sxt_tile``) is hardened
 once and placed eight times, and the top (``sxt_top``) holds the ports, the
@@ -31,10 +31,16 @@ package ``sxt_pkg`` holds every named item under its name.
      - Value
      - Derived in
    * - ``ELEMENTS``, elements per tile
-     - 256 (192 to 256 in steps of 16 accepted)
-     - requirements
+     - 192 (192 to 256 in steps of 16 accepted)
+     - Estimates
    * - ``GROUP_SIZE``, ``GROUPS``
-     - 16 elements, 16 groups
+     - 16 elements, ``ELEMENTS``/16 groups (12)
+     - Units and data flow
+   * - ``QUERY_BEATS``, query packet body
+     - ceil(``ELEMENTS``/12) beats (16)
+     - Units and data flow
+   * - flush ahead of a packet
+     - ``ELEMENTS``-1 delimiters (191) and a drain marker
      - Units and data flow
    * - ``UNITS``, extension units per tile
      - 4
@@ -104,7 +110,8 @@ east along the record chain to the egress packer and cross back to
      - top
      - separates residue words from packets, orders the flush before each
        packet and waits for every tile's drain acknowledgement and an empty
-       record chain and packer
+       record chain and packer, and waits 8 cycles after each configuration
+       write
    * - ``sxt_residue_source``
      - top
      - unpacks twelve codes a word, skips padding slots, launches one residue
@@ -137,8 +144,8 @@ east along the record chain to the egress packer and cross back to
      - flag FIFO and merge loop of one group, one seed per cycle
    * - ``sxt_seed_fifo``, ``sxt_merge_tree``
      - tile
-     - seed FIFO of each group, then 2:1 round-robin nodes from 16 groups to
-       8 and to 4 outputs, one for each extension unit
+     - seed FIFO of each group, then 2:1 round-robin nodes that merge the
+       groups of each extension unit into its one output
    * - ``sxt_extend``
      - tile
      - ungapped X-drop extension with its subject window and two profile
@@ -167,9 +174,15 @@ in which it starts. The merge loop takes the first run of the head vector,
 reports it as one seed and clears it, one run per cycle. The search rule that
 this implements is given in the interface chapter.
 
-Seeds queue in the seed FIFO of their group. Every 2:1 node of the merge tree
-holds one seed in its output register, and each of the four tree outputs
-feeds one extension unit, so a unit serves four fixed groups. The unit reads
+Seeds queue in the seed FIFO of their group. Group *g* feeds extension unit
+*g* mod 4, so every unit serves 3 groups at 192 elements (3 or 4 between 192
+and 256), and the seeds of a short query still spread over all four units.
+The merge tree is built of 2:1 round-robin nodes, each holding one seed in
+its output register. For unit *u*, one node merges groups *u* and *u*\ +4,
+and a second merges *u*\ +8 and *u*\ +12. Where group *u*\ +12 does not
+exist (every unit at 192), group *u*\ +8 passes a single register stage
+instead, so its seeds take as many cycles as the others. A last node per unit
+merges the two and feeds the unit. The unit reads
 the subject residues from its own window copy and the scores from its own
 profile copy, as in the reference document's parallel extension (section
 4.3). Its timing from seed to record is specified in the interface chapter.
@@ -223,9 +236,9 @@ scanned except the reset synchronizers and the first stage of each
 synchronizer. Each tile has eight core chains. At the top, core chain *k*
 runs from ``scan_in[k]`` on the west edge through chain *k* of tiles 0 to 7
 and a share of the top's core flops to ``scan_out[k]`` on the east edge. The
-fabric flops form chain 8, so no chain changes clock. With about 8,000 flops
-a tile and 3,000 at the top, a core chain is about 8,300 flops long, which is
-an estimate until the chains are stitched.
+fabric flops form chain 8, so no chain changes clock. A core chain holds about
+the flops of one tile and an eighth of the top's core flops. The lengths are
+taken from the stitched netlist.
 
 Clock gates are placed in the RTL through ``sxt_clock_gate``: one per element
 group on its shift enable, one per FIFO write and one per extension unit
@@ -233,6 +246,13 @@ while idle. OpenSTA passes no clock edge through a gate whose test enable is
 held at 1, so the SDC that the flow repairs against leaves ``scan_en`` free.
 Only the sign-off ``shift`` mode sets it, and shift-mode hold is reported in
 the flow before routing.
+
+With both ports free, the flow times ``scan_en`` and ``test_mode`` at the
+functional period, although they are constant in functional mode and change
+only under the 10 ns shift clock. The level constraints therefore drop the
+setup checks from these two ports and keep the hold checks, but only when no
+mode is read ahead of them. Both sign-off modes hold the two ports by case
+analysis, so sign-off never sees this exception.
 
 Reset
 -----
@@ -246,16 +266,21 @@ reset or none. Both sides of each asynchronous FIFO are cleared while either
 domain is in reset.
 
 ``in_ready`` and ``out_valid`` are driven by fabric flops, so the ports close
-on fabric edges only. A core reset alone reaches the fabric domain through a
-two-flop synchronizer, and the core domain's own reset is held back until the
-fabric domain has closed the ports. The sequence, its bounds and what a reset
-discards are specified in the interface chapter.
+on fabric edges only. A fabric reset closes them from the next fabric edge. A
+core reset alone reaches the fabric domain through a two-flop synchronizer
+and closes them at the third fabric edge, or the fourth when the first
+synchronizer stage misses the edge, so the interface promises at most four.
+The core domain's own reset is held back until the fabric domain has closed
+both ports, and on release it follows after the fabric domain has reset its
+ends of both FIFOs. The sequence, its bounds and what a reset discards are
+specified in the interface chapter.
 
 After release, ``in_ready`` must be high within 20 fabric cycles (25 ns). The
 fabric synchronizer, the core release behind it and the synchronizer that
 returns the core's state to the fabric take about eight fabric cycles and
 three core cycles, which leaves about 12 core cycles for the reset pipeline
-along the spine.
+along the spine. In the testbench ``in_ready`` rose 10 to 11 fabric cycles
+after the later release.
 
 Floorplan
 ---------
@@ -305,25 +330,32 @@ each) as two profile banks per unit, and four ``fakeregfile_128x64`` (8.36 x
 at the SRAM inputs, are estimated at 5,800 um2 after repair. Both SRAM shapes
 have every signal pin on M4 along one long edge.
 
-The north part of the tile holds four unit columns side by side. A column is
-a logic channel of about 16 um with the unit's logic, and east of it a stack
-of bank 0, bank 1 and the window SRAM (42 + 42 + 33.6 = 117.6 um high), all
-R0 with their pins facing the channel. Four columns take 4 x (16 + 16.72) =
-131 um of width and 118 um of height. The south band holds the port
-registers, the skid FIFO, the element array as sixteen groups from west to
-east, the merge loops, the seed FIFOs and the merge tree. With a south band of
-about 44 um the core is 162 um high, and a core margin of about 1 um on each
-side makes the tile 164 um high.
+The north part of the tile holds four unit columns side by side. A column is a
+logic channel of about 16 um with the unit's logic, and east of it a stack of
+bank 0, bank 1 and the window SRAM (42 + 42 + 33.6 = 117.6 um high), all R0
+with their pins facing the channel. Four columns take 4 x (16 + 16.72) = 131
+um of width and 118 um of height. The south band holds the port registers, the
+skid FIFO, the element array as ``ELEMENTS``/16 groups (12) from west to east,
+the merge loops, the seed FIFOs and the merge tree. With a south band of about
+44 um the core is 162 um high, and a core margin of about 1 um on each side
+makes the tile 164 um high.
 
-At 54% utilization (cells, taps and macros over the core) the core needs
-(5,800 + 6,742) / 0.54 = 23,230 um2, which is 143.4 um of width at 162 um.
-With the margins the tile is 145 x 164 um, and its core of 143 x 162 um gives
-54.1%. The width beyond the four columns, about 12 um, is plain row area. The
-width is
-confirmed against the trial netlist's area, because the cell area is an
-estimate. The channels must leave room for the hold buffers at the SRAM
-inputs, and the tap rule (30 um) is checked on the rows between macros at the
-floorplan.
+At 54% utilization (cells, taps and macros over the core) a standard-cell
+area *A*, counted with taps and the hold buffers, needs a core of
+(*A* + 6,742) / 0.54 um2. The core height is fixed at 162 um (600 rows), so
+the core width is (*A* + 6,742) / (0.54 x 162) um, and the tile adds about
+1 um of margin on each side. With the estimate of 5,800 um2 this is
+23,230 um2 and 143.4 um, so the tile is 145 x 164 um, and its core of
+143 x 162 um gives 54.1%. The width beyond the four columns is plain row
+area.
+
+The tile width follows the synthesized netlist at ``ELEMENTS`` = 192 by the
+same formula, with *A* taken from the netlist's cell area with taps and hold
+buffers, because the area estimate proved low at 256 elements (Estimates).
+The flow's figure is in the run table, and the sizes in this chapter that
+use 145 um are estimates until then. The channels must leave room for the
+hold buffers at the SRAM inputs, and the tap rule (30 um) is checked on the
+rows between macros at the floorplan.
 
 The tile has 176 signal pins, all on the south edge: the broadcast (8), the
 stall request, the configuration bus and acknowledgement (78), the record
@@ -335,9 +367,10 @@ Strip
 ~~~~~
 
 The strip height is 164 um of tile, 12 um of spine and about 4 um of margin,
-180 um in all. The width is 28 + 8 x 145 + 7 x *c* + 14 um for channels of
-width *c*. With the planned 8 um channels this is 1,258 um, an aspect ratio
-of 7.0, and at the 12 um limit it is 1,286 um (7.1).
+180 um in all. The width is 28 + 8 *w* + 7 *c* + 14 um for tiles of width *w*
+and channels of width *c*. With the estimated 145 um tile and the planned
+8 um channels this is 1,258 um, an aspect ratio of 7.0, and at the 12 um limit
+it is 1,286 um (7.1).
 
 About 200 signals run along the spine: the broadcast, the stall chain, the
 configuration bus (77 bits), one record bus, and the reset, scan and test
@@ -386,16 +419,16 @@ Flag and seed FIFOs
 The seed rate is derived from random protein sequence with the BLOSUM62
 background frequencies. Two residues are equal with probability
 Σ *p*\ :sub:`i`\ :sup:`2` ≈ 0.058, so an element sees a word hit with
-probability 0.058\ :sup:`3` ≈ 2.0e-4 per cycle. Over the 254 elements that
-can hit, a tile produces about 0.05 seeds per cycle, and a group of 16 about
-0.0032. Runs of more than one hit are rare on this background, so seeds and
-word hits are nearly equal in number.
+probability 0.058\ :sup:`3` ≈ 2.0e-4 per cycle. Over the ``ELEMENTS``-2
+elements that can hit (190), a tile produces about 0.04 seeds per cycle, and
+a group of 16 about 0.0032. Runs of more than one hit are rare on this
+background, so seeds and word hits are nearly equal in number.
 
 An extension takes 20 to 40 cycles on this background (each phase is its step
 count plus three cycles). Four units then give 0.1 to 0.2 seeds per cycle of
-capacity against 0.05 arriving, a load of about 0.4 on each unit. Each unit
-receives 0.0125 seeds per cycle, and the mean wait for a unit is about ten
-cycles.
+capacity against 0.04 arriving, a load of about 0.3 on each unit. Each unit
+receives a quarter of the tile's seeds, about 0.01 a cycle, and the mean wait
+for a unit is about six cycles.
 
 The flag FIFO holds 4 vectors. On the background a group captures a vector
 with a hit in about one cycle in 300, and the merge loop clears a one-run
@@ -408,14 +441,16 @@ the freeze.
 The seed FIFO holds 4 seeds and requests a stall at 3. The request is early,
 not a guard against loss. Seeds that still arrive take the fourth entry, and
 beyond it the merge loop holds, the flag FIFO fills and the array freezes. A
-queue estimate of the 32 units of the block (Poisson seeds at the rate above,
-one seed in each merge-tree node register) gives a stall fraction that keeps
-the block above 999 residues per kilocycle for extensions of 20 to 40
-cycles, about 996 for 30 to 50 and about 966 for 40 to 60. The estimate
-leaves out the stall latency and depends on the X-drop that the host loads,
-so the throughput goal of 990 rests on the sustained workload run. Without
-the node registers the same estimate falls to about 988 at 20 to 40 cycles,
-so each merge-tree node must hold a seed.
+queue estimate of the 32 units of the block (Poisson seeds, one seed in each
+merge-tree node register) was made at 256 elements, where a tile produces
+about 0.05 seeds per cycle. It gives a stall fraction that keeps the block
+above 999 residues per kilocycle for extensions of 20 to 40 cycles, about 996
+for 30 to 50 and about 966 for 40 to 60. At 192 elements the seed rate is a
+quarter lower, so these figures are lower bounds. The estimate leaves out the
+stall latency and depends on the X-drop that the host loads, so the
+throughput goal of 990 rests on the sustained workload run. Without the node
+registers the same estimate falls to about 988 at 20 to 40 cycles, so each
+merge-tree node must hold a seed.
 
 Window age guard
 ~~~~~~~~~~~~~~~~
@@ -428,10 +463,10 @@ are readable. A read of word *w* is valid while the newest word is at most
 
 The leftmost database position that a seed can reach is the one that faces
 query position 0 on its diagonal, its database position minus its query
-position (at least 0). From the array geometry above this is *n* - 255
-(*n* - (``ELEMENTS``-1)) for every seed found while the newest residue is
-*n*. Since 255 = 21 x 12 + 3, a seed's leftmost word is already 21 or 22 words
-behind the newest word when it is captured.
+position (at least 0). From the array geometry above this is
+*n* - (``ELEMENTS``-1) for every seed found while the newest residue is *n*.
+At 192 elements, 191 = 15 x 12 + 11, so a seed's leftmost word is already 15
+or 16 words behind the newest word when it is captured.
 
 The tile compares its newest word *N* (the word of the newest residue in the
 array) with the leftmost word *L* of every seed that still needs the window:
@@ -454,22 +489,22 @@ inside the 127 that the window allows. The guard would still be safe with
 *g* up to 60. A limit of 124 would leave no margin, and it would gain only 48
 cycles of queueing, so 120 is neither unsafe nor wasteful.
 
-Between capture and the trip a seed has 120 - 22 = 98 words, about 1,180
+Between capture and the trip a seed has 120 - 16 = 104 words, about 1,250
 cycles, for queueing and for its own extension. Against a mean wait of about
-ten cycles the guard does not trip on the background workload. It trips when
+six cycles the guard does not trip on the background workload. It trips when
 the egress is held, because a unit that holds a record accepts no seed and
 its waiting seeds age. The stall then protects them for as long as the hold
 lasts, and the block resumes when the records leave.
 
-A count of waiting seeds is not used as the guard. It would have to assume
-the longest extension for every queued seed, 256 steps and two pipeline
-fills, about 262 cycles, so no more than 1,180 / 262 ≈ 4 seeds could wait for
-a unit. Any of the 32 units reaching that count stalls the whole block, and
-the queue estimate above gives about 930 residues per kilocycle for
-extensions of 20 to 40 cycles and about 830 for 30 to 50, below the goal of
-990. A count also gives no protection when a unit cannot hand on its record
-while the egress is held, because the count then stays low while the waiting
-seeds age without limit.
+A count of waiting seeds is not used as the guard. It gives no protection
+when a unit cannot hand on its record while the egress is held, because the
+count then stays low while the waiting seeds age without limit. It would
+also have to assume the longest extension for every queued seed,
+``ELEMENTS`` steps and two pipeline fills (198 cycles at 192), so no more than
+1,250 / 198 ≈ 6 seeds could wait for a unit, and any of the 32 units reaching
+that count stalls the whole block. At 256 elements the limit was 4 seeds, and
+the queue estimate above gave about 930 residues per kilocycle for extensions
+of 20 to 40 cycles and about 830 for 30 to 50, below the goal of 990.
 
 Record chain
 ------------
@@ -487,10 +522,17 @@ alternated at every stage would give tile 7 one half and tiles 0 and 1 one
 part in 128 each, and under a dense load the shared stall would run the
 block at tile 0's pace.
 
-Before a packet is applied, the decoder waits for the record chain and the
-packer to be empty as well as for every tile's drain acknowledgement. Records
-of two passes therefore never share the chain, and the pass end word leaves
-behind the last record of its pass.
+Before a packet is applied, the decoder waits for every tile's
+acknowledgement of the drain marker and for a registered snapshot of the
+record chain and the packer showing both empty. The acknowledgement path is
+one register longer than the path of the empty flag, so once the last
+acknowledgement is in, the snapshot already shows the chain after each tile's
+last record has entered it. Records of two passes therefore never share the
+chain, and the pass end word leaves behind the last record of its pass.
+After each configuration write and each pass end request the decoder waits
+8 more cycles before it takes the next packet or residue word. No residue
+then overtakes a write on the longer configuration path, and the next drain
+check already sees the pass end word in the packer.
 
 Power
 -----
@@ -580,8 +622,8 @@ views, so they are estimates until sign-off times the routed tile.
 Estimates
 ---------
 
-Every figure below is an estimate until the trial netlist and the placed
-tile give measured values.
+The figures below were estimated for 256 elements before the first
+synthesis. Measured figures are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +654,17 @@ tile give measured values.
      - 53,900 um2
 
 The flop figure of the tile is dominated by the element array (about 11 flops
-an element, 2,800 in all) and the flag and seed FIFOs. At 0.36 um2 for a scan
-flop the tile's flops take about 2,900 um2, roughly half the cell area. The
-element count moves the tile's size. At 192 elements the array and its
-FIFOs shrink by a quarter, while the four unit columns stay as they are.
+an element, 2,100 at 192 and 2,800 at 256) and the flag and seed FIFOs. At
+0.36 um2 for a scan flop the estimated 8,000 flops take about 2,900 um2,
+roughly half the cell area.
+
+The first synthesis, at 256 elements, gave 49,274 cells a tile (9,056 flops)
+and 16,493 cells of top logic, 410,685 cells for the block against the
+estimate of 222,000. The tile's cell area before repair, 6,332 um2, was
+already 9% above the area estimate, which also counts taps and repair. Most
+of the extra count is small cells. The kit's flops have only an inverted
+output, which brought 6,878 inverters into the tile, and the flag and seed
+FIFOs took 10,174 cells. The element count moves
+the tile's size, and the requirements accept 192 to 256 elements with the
+query capacity following it, so ``ELEMENTS`` was set to 192. The array and
+its FIFOs shrink by a quarter, while the four unit columns stay as they are.

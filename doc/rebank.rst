@@ -1,12 +1,13 @@
 Profile rebank
 ==============
 
-Each extension unit holds a query profile: for each of the 256 query
-positions, the 5-bit scores against the 24 residue codes, 120 bits a
-position. The original plan placed it in one ``fakeram_256x128`` per unit.
-The current memory release withdraws that shape, so the profile is rebanked
-on ``fakeram_256x64``, which the release still lists. The read-to-score
-latency of the extension unit is unchanged.
+Each extension unit holds a query profile: for each query position, the 5-bit
+scores against the 24 residue codes, 120 bits a position. The profile is 256
+positions deep, the depth of the SRAM shape, and only the first ``ELEMENTS``
+(192) positions are read. The original plan placed it in one
+``fakeram_256x128`` per unit. The current memory release withdraws that shape,
+so the profile is rebanked on ``fakeram_256x64``, which the release still
+lists. The read-to-score latency of the extension unit is unchanged.
 
 Withdrawn shape
 ---------------

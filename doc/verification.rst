@@ -6,9 +6,9 @@ chapter, with three self-checking testbenches: one for the top, one for the
 tile and one for the extension unit. The top testbench is written from the
 interface chapter by an author other than the RTL's. Assertions in the RTL
 check the plan's margins while every bench runs. Sign-off repeats the benches
-on the synthesized and final netlists and measures coverage and mutants. At
-the time of writing none of the items below has been run, and each is marked
-so. Results are recorded in the run table.
+on the synthesized and final netlists and measures coverage and mutants. The
+status column gives what has been run. Results are recorded in the run
+table.
 
 Reference model
 ---------------
@@ -21,7 +21,10 @@ profile contents it gives the extension unit's result and the cycle in which
 ``rec_valid`` rises or ``seed_ready`` returns, following the timing in the
 interface chapter. The benches neither call the model nor write files, so the
 model writes their stimulus and expected results into ``tests/cases/``, each
-file with a first line that names its generator.
+file with a first line that names its generator. Every case file carries the
+``ELEMENTS`` it was made for, and a bench refuses cases made for another
+value. ``model/make_cases.py --check`` regenerates the cases and compares
+them with the committed files.
 
 Top testbench
 -------------
@@ -30,7 +33,7 @@ Top testbench
 stated clock periods and checks every egress word against the model. It also
 checks the port rules of the interface chapter in every run: data held until
 the transfer, no transfer accepted or presented while either domain is in
-reset, and the pass end word after every record of its pass. The runs are
+reset, and the pass end word after every record of its pass. Its 11 runs are
 sign-off's bench runs, and together they must finish within 40 s.
 
 .. list-table::
@@ -47,57 +50,71 @@ sign-off's bench runs, and together they must finish within 40 s.
        ``FIGURE residues_per_kcycle``, which must be at least 990. Its
        activity gives the power figure.
      - throughput goal, R3
-     - not run
+     - passed at 256
    * - ``dense``
      - Low-complexity sequence against matching queries, so that every stall
        source fires: skid high-water mark, full flag FIFO, seed FIFO
        high-water mark and age guard. Checks every record and no loss.
      - stall bound, FIFO depths
-     - not run
+     - passed at 256
    * - ``egress_hold``
      - Holds ``out_ready`` low for longer than the stream needs to advance
        1,300 residues while records are waiting, so the age guard must trip,
        then releases it. Checks every record.
      - R3
-     - not run
+     - passed at 256
    * - ``config_edges``
      - Residue words that end in the last three residues before a query
        load and before a profile write, with matches in those residues.
        Checks the records against the model.
      - R2
-     - not run
+     - passed at 256
    * - ``delimiter``
      - Identical words on both sides of a sequence delimiter and at a pass
        start, and residue words that span a delimiter. Checks that no
        segment crosses either.
      - R5
-     - not run
+     - passed at 256
    * - ``reset_core``
      - Asserts ``rst_core_n`` alone in mid-traffic, in the middle of a
        packet, and offers a word in the first cycle after reset ends. Checks
-       that the ports close on fabric edges within 3 cycles, that nothing is
+       that the ports close on fabric edges within 4 edges, that nothing is
        accepted while closed, that ``in_ready`` rises within 20 fabric
        cycles, and that the rest of the interrupted packet is discarded.
      - R4, R11, R13
-     - not run
+     - passed at 256
    * - ``reset_fabric``
      - Asserts ``rst_fabric_n`` alone in mid-traffic and offers a word in the
        first cycle after reset ends. Same checks as ``reset_core``.
      - R4
-     - not run
+     - passed at 256
    * - ``share``
      - Dense load with every tile producing records and ``out_ready``
        throttled. Checks each tile's share of egress records against one
        eighth and reports the longest wait.
      - R7
-     - not run
+     - passed at 256
    * - ``pass_mix``
      - Ends a pass while ``out_ready`` is low and a tile-0 record is in the
        chain, then starts the next pass with an early tile-7 record. Checks
        that every record of the first pass leaves before its pass end word
        and that word before any record of the next pass.
      - R10
-     - not run
+     - passed at 256
+   * - ``gaps``
+     - Random gaps in ``in_valid`` and ``out_ready``, a different query
+       length, X-drop and threshold in each tile, and profile packets that
+       load part of the profile, one of them past position 255. Checks every
+       record against the model.
+     - port rules, per-tile configuration
+     - passed at 256
+   * - ``packets``
+     - Words with other tags, body beats with no packet open, residue words
+       outside a pass, a query packet and a profile packet cut short, and
+       tile fields in pass start and pass end headers. Checks the records and
+       pass end words against the model.
+     - packet rules, R13
+     - passed at 256
 
 Tile and extension unit testbenches
 -----------------------------------
@@ -117,9 +134,10 @@ Tile and extension unit testbenches
        one ``cfg_ack`` for each drain marker. Runs ``workload`` (background
        sequence), ``dense`` (low complexity, must raise ``stall_req``),
        ``units`` (all four extension units at work at once) and ``hold``
-       (``rec_ready`` held low and throttled).
+       (``rec_ready`` held low and throttled). At 192 elements ``units``
+       checks all four units at once, each fed by three groups (R14).
      - sign-off, tile level
-     - not run
+     - passed at 256
    * - ``tb/sxt_extend_tb.sv``
      - ``sxt_extend`` alone. Checks every seed-to-record latency and every
        record field against the model cycle for cycle, for random and
@@ -163,8 +181,12 @@ Sign-off runs every top bench run on the RTL and, as gate simulation, on the
 synthesized and final netlists from three random starts and from all ones.
 Coverage must reach 90% of lines and of branches over all runs. Of 30 mutants
 drawn over all modules the benches must catch 26, and of 20 more in control
-logic 14. A surviving mutant is answered with a better test. The tile level
-is checked the same way with its own bench.
+logic 14. The tile level is checked the same way with its own bench.
+
+At ``ELEMENTS`` = 256 the benches passed sign-off's mutant check at both
+levels (434 s for the tile, 676 s for the top). The tool lists the surviving
+mutants, and the list is kept in the run records. The survivors are being
+answered with better tests.
 
 Project scripts
 ---------------
