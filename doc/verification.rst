@@ -188,6 +188,12 @@ levels (434 s for the tile, 676 s for the top). The tool lists the surviving
 mutants, and the list is kept in the run records. The survivors are being
 answered with better tests.
 
+Power and static IR drop are judged by sign-off on the final layouts and have
+not been run. When the top's IR analysis first runs, the power that it gives
+each ``sxt_tile`` instance is compared with the tile's own analysed power,
+which must include its twelve SRAMs at 1.5 mW each (review R12). Until that
+comparison is made, R12 stays open.
+
 Project scripts
 ---------------
 
