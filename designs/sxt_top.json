@@ -48,7 +48,7 @@
     "files": ["tb/sxt_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=dense", "+test=egress_hold", "+test=config_edges", "+test=delimiter", "+test=reset_core", "+test=reset_fabric", "+test=share", "+test=pass_mix", "+test=gaps", "+test=packets"]
+    "plusargs": ["+test=workload", "+test=dense", "+test=egress_hold", "+test=config_edges", "+test=delimiter", "+test=reset_core", "+test=reset_fabric", "+test=share", "+test=pass_mix", "+test=gaps", "+test=packets", "+test=positions"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sxt_model.py",

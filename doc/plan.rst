@@ -474,7 +474,10 @@ the seed of each extension unit (``busy_word`` while ``busy``), the seeds in
 the merge-tree registers, the run in each merge loop, and the heads of the
 flag and seed FIFOs. Within a FIFO the entries are in age order, so the heads
 suffice. The guard trips while *N* - *L* ≥ ``GUARD_WORDS`` (120) for any of
-them and then requests a stall. The difference may be taken on the low 8 bits
+them and then requests a stall. The extension unit clamps ``busy_word`` at 0,
+but the queued seeds carry the diagonal's word unclamped, so near a pass start
+a seed whose diagonal begins before position 0 trips the guard up to 16 words
+early. That errs on the safe side and costs at most a few stalls per pass. The difference may be taken on the low 8 bits
 of the word numbers, because it never reaches 256. The guard's own pipeline
 *g*, from the distance to the tripped state, is at most 2 cycles, so
 ``stall_req`` follows the distance by at most 3 cycles.

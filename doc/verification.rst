@@ -50,31 +50,31 @@ sign-off's bench runs, and together they must finish within 40 s.
        ``FIGURE residues_per_kcycle``, which must be at least 990. Its
        activity gives the power figure.
      - throughput goal, R3
-     - passed at 256
+     - passed at 192
    * - ``dense``
      - Low-complexity sequence against matching queries, so that every stall
        source fires: skid high-water mark, full flag FIFO, seed FIFO
        high-water mark and age guard. Checks every record and no loss.
      - stall bound, FIFO depths
-     - passed at 256
+     - passed at 192
    * - ``egress_hold``
      - Holds ``out_ready`` low for longer than the stream needs to advance
        1,300 residues while records are waiting, so the age guard must trip,
        then releases it. Checks every record.
      - R3
-     - passed at 256
+     - passed at 192
    * - ``config_edges``
      - Residue words that end in the last three residues before a query
        load and before a profile write, with matches in those residues.
        Checks the records against the model.
      - R2
-     - passed at 256
+     - passed at 192
    * - ``delimiter``
      - Identical words on both sides of a sequence delimiter and at a pass
        start, and residue words that span a delimiter. Checks that no
        segment crosses either.
      - R5
-     - passed at 256
+     - passed at 192
    * - ``reset_core``
      - Asserts ``rst_core_n`` alone in mid-traffic, in the middle of a
        packet, and offers a word in the first cycle after reset ends. Checks
@@ -82,39 +82,45 @@ sign-off's bench runs, and together they must finish within 40 s.
        accepted while closed, that ``in_ready`` rises within 20 fabric
        cycles, and that the rest of the interrupted packet is discarded.
      - R4, R11, R13
-     - passed at 256
+     - passed at 192
    * - ``reset_fabric``
      - Asserts ``rst_fabric_n`` alone in mid-traffic and offers a word in the
        first cycle after reset ends. Same checks as ``reset_core``.
      - R4
-     - passed at 256
+     - passed at 192
    * - ``share``
      - Dense load with every tile producing records and ``out_ready``
        throttled. Checks each tile's share of egress records against one
        eighth and reports the longest wait.
      - R7
-     - passed at 256
+     - passed at 192
    * - ``pass_mix``
      - Ends a pass while ``out_ready`` is low and a tile-0 record is in the
        chain, then starts the next pass with an early tile-7 record. Checks
        that every record of the first pass leaves before its pass end word
        and that word before any record of the next pass.
      - R10
-     - passed at 256
+     - passed at 192
    * - ``gaps``
      - Random gaps in ``in_valid`` and ``out_ready``, a different query
        length, X-drop and threshold in each tile, and profile packets that
        load part of the profile, one of them past position 255. Checks every
        record against the model.
      - port rules, per-tile configuration
-     - passed at 256
+     - passed at 192
    * - ``packets``
      - Words with other tags, body beats with no packet open, residue words
        outside a pass, a query packet and a profile packet cut short, and
        tile fields in pass start and pass end headers. Checks the records and
        pass end words against the model.
      - packet rules, R13
-     - passed at 256
+     - passed at 192
+   * - ``positions``
+     - One query in every tile with staircase copies in the database, so that
+       a seed starts at every query position and two-run vectors queue in
+       every group's flag FIFO. Checks every record against the model.
+     - merge loop, seed positions
+     - passed at 192
 
 Tile and extension unit testbenches
 -----------------------------------
@@ -136,16 +142,25 @@ Tile and extension unit testbenches
        ``units`` (all four extension units at work at once) and ``hold``
        (``rec_ready`` held low and throttled). At 192 elements ``units``
        checks all four units at once, each fed by three groups (R14).
+       ``guard`` holds records so that one seed waits in each unit and checks
+       that ``stall_req`` stays low until the newest word is 120 words past
+       the oldest waiting leftmost word, rises within 8 cycles of that and
+       holds until the seed can have left. ``reset`` resets the tile in
+       mid-traffic with runs in every merge loop and writes threshold 0 in the
+       first cycle after reset, so any leftover seed would become a record.
      - sign-off, tile level
-     - passed at 256
+     - passed at 192
    * - ``tb/sxt_extend_tb.sv``
      - ``sxt_extend`` alone. Checks every seed-to-record latency and every
        record field against the model cycle for cycle, for random and
        BLOSUM62 profiles, long extensions, seeds at the query ends and at
        database position 0, delimiters in the window, seeds next to the
-       newest residue and records held by ``rec_ready``.
+       newest residue and records held by ``rec_ready``. The class
+       ``unimproved`` covers seeds whose left phase never improves, including
+       records of length 0. ``busy`` and ``busy_word`` are checked in every
+       cycle that the interface defines them.
      - ``scripts/check_latency.sh``
-     - not run
+     - passed at 192
 
 Assertions
 ----------

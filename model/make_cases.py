@@ -43,7 +43,7 @@ def blosum_profile(query):
 # extension unit cases
 
 EXTEND_CLASSES = ["random", "blosum", "xdrop", "query_end", "db_zero",
-                  "delimiter", "long", "record_hold"]
+                  "delimiter", "long", "record_hold", "unimproved"]
 
 EV_DB = 1
 EV_PROFILE = 2
@@ -73,7 +73,8 @@ class ExtendPlan:
         self.gap = 0
         self.code_source = None
         self.planted = []
-        self.rejected = {"ambiguous": 0, "window": 0, "unknown": 0}
+        self.rejected = {"window": 0, "unknown": 0}
+        self.unimproved = {"empty": 0, "right": 0}
         self.last_accept = 0
         self.ready = -1
 
@@ -142,9 +143,8 @@ class ExtendPlan:
         try:
             result = model.extend(self.db, self.profile, self.qlen, self.xdrop,
                                   self.threshold, qpos, dbpos)
-        except model.ModelError as error:
-            key = "ambiguous" if "undefined segment start" in str(error) else "unknown"
-            self.rejected[key] += 1
+        except model.ModelError:
+            self.rejected["unknown"] += 1
             return None
         if any(self.arrival[p] > accept for p in result.reads):
             self.rejected["unknown"] += 1
@@ -188,6 +188,8 @@ class ExtendPlan:
         entry = (accept << 128) | (duration << 112) | (busy_word << 80) | (klass << 76)
         if result.record:
             qstart, length, score, start = result.record
+            if result.left_best == 0:
+                self.unimproved["empty" if length == 0 else "right"] += 1
             start_word, start_slot = divmod(start, model.RESIDUES_PER_WORD)
             entry |= ((1 << 75) | (qstart << 67) | (length << 58) | (score << 46)
                       | (start_word << 19) | (start_slot << 15))
@@ -344,6 +346,21 @@ def extend_cases(rng):
         plan.configure(model.ELEMENTS, 255, rng.randint(1, ceiling))
         run("long", 25, near_head(span=100))
 
+    # mostly negative scores, so that the left phase often ends without
+    # improving; a threshold of 0 then gives records of length 0, also with an
+    # empty right phase at the query end
+    for qlen, threshold in ((model.ELEMENTS, 0), (40, 0), (model.ELEMENTS, 1)):
+        plan.load_profile(random_profile(rng, -16, 6), 96)
+        plan.configure(qlen, rng.randint(0, 6), threshold)
+
+        def pick_unimproved(newest, qlen=qlen):
+            if newest < 200:
+                return None
+            qpos = rng.choice([rng.randint(0, qlen - 3), qlen - 3])
+            return qpos, rng.randint(newest - 160, newest - 3)
+
+        run("unimproved", 30, pick_unimproved, quick_hold)
+
     # records held by rec_ready
     plan.load_profile(random_profile(rng, -4, 12), 96)
     plan.configure(model.ELEMENTS, 30, 5)
@@ -362,7 +379,11 @@ def extend_cases(rng):
     barren = [name for name, count in records.items() if count == 0]
     if barren:
         sys.exit("make_cases: no record in extension class " + " ".join(barren))
-    return events, plan.expect, counts, records, plan.rejected
+
+    # records whose left phase never improved start after the seed word
+    if min(plan.unimproved.values()) == 0:
+        sys.exit(f"make_cases: too few records with an unimproved left phase {plan.unimproved}")
+    return events, plan.expect, counts, records, plan.rejected, plan.unimproved
 
 
 # tile cases
@@ -377,10 +398,13 @@ OP_MODE = 0x05
 OP_DELIMITERS = 0x06
 OP_READY_HOLD = 0x07
 OP_SIZE = 0x08
+OP_GUARD = 0x09
+OP_RESET = 0x0A
 OP_END = 0xFF
 
 EXPECT_RECORD = 0x01
 EXPECT_ACK = 0x03
+EXPECT_RESET = 0x04
 
 
 class TilePlan:
@@ -453,6 +477,21 @@ class TilePlan:
 
     def hold_records(self, cycles):
         self.op(OP_READY_HOLD, cycles)
+
+    def guard(self, position, keep):
+        """stall_req stays low until the residue at position is sent, rises
+        soon after it, and stays high until keep cycles after the record hold
+        ends."""
+        self.op(OP_GUARD, position | (keep << 32))
+
+    def reset(self, delay, length):
+        """Asserts rst_n for length cycles, delay cycles after the symbols
+        before it are sent. The case holds the records of those symbols
+        until then, so none may leave."""
+        self.expect.append(EXPECT_RESET << 64)
+        self.op(OP_RESET, delay | (length << 16))
+        self.tile.reset()
+        self.launched = False
 
     def pass_start(self):
         self.drain()
@@ -564,7 +603,106 @@ def tile_hold(rng):
     return plan.finish()
 
 
-TILE_RUNS = {"workload": tile_workload, "dense": tile_dense, "units": tile_units, "hold": tile_hold}
+def tile_guard(rng):
+    plan = TilePlan(rng)
+    query, filler = split_alphabet(rng, model.ELEMENTS)
+    plan.mode(0, 100)
+    plan.query(query)
+    plan.profile(blosum_profile(query))
+    plan.thresholds(12, 30)
+    plan.pass_start()
+
+    # a stop code inside a copy of the query ends the right phase of the seed
+    # before it and the left phase of the seed after it, in every group
+    stream = filler(30)
+    for group in range(model.GROUPS):
+        first = model.GROUP_SIZE * group + 2
+        segment = list(query[first:first + 40])
+        segment[len(segment) // 2] = rng.randint(model.FIRST_STOP_CODE, model.DELIMITER)
+        stream += segment + filler(rng.randint(20, 40))
+    plan.residues(stream)
+    plan.drain()
+
+    # Records are held. The seeds' diagonals are in stream order, so the
+    # first two records fill the tile's record registers, the third stays in
+    # its unit, and only the age guard can stall the stream. The unit's next
+    # seed lies on the same diagonal, so its guard in the seed registers trips
+    # with the unit's own and covers the cycle in which the unit takes it.
+    for unit in range(model.UNITS):
+        start = len(plan.tile.db)
+        first = [model.GROUP_SIZE * (unit + 8) + rng.randint(0, 2),
+                 model.GROUP_SIZE * (unit + 4) + rng.randint(0, 2),
+                 model.GROUP_SIZE * unit + rng.randint(0, 8)]
+        first.append(first[2] + 4 * model.GROUP_SIZE)
+        gaps = [40, 150, 150, 50]
+        stream = []
+        planned = []
+        for q, gap in zip(first, gaps):
+            stream += filler(gap)
+            planned.append((q, start + len(stream)))
+            stream += query[q:q + 14]
+        leftmost_word = (planned[2][1] - first[2]) // model.RESIDUES_PER_WORD
+        trip = model.RESIDUES_PER_WORD * (leftmost_word + model.GUARD_WORDS)
+        stream += filler(trip + 60 - start - len(stream))
+
+        seeds = model.find_seeds(query, len(query), plan.tile.db + stream, start, start + len(stream))
+        if sorted(seeds) != sorted(planned):
+            sys.exit(f"make_cases: guard case of unit {unit} has seeds {seeds}, not {planned}")
+        results = [model.extend(plan.tile.db + stream, plan.tile.profile, len(query), 12, 30, q, p)
+                   for q, p in planned]
+        if not all(result.record for result in results):
+            sys.exit(f"make_cases: guard case of unit {unit} has a seed without a record")
+
+        plan.hold_records(trip - start + 500)
+        plan.guard(trip, results[3].cycles() + 3)
+        plan.residues(stream)
+        plan.drain()
+    return plan.finish()
+
+
+def tile_reset(rng):
+    plan = TilePlan(rng)
+    a, c, w = blosum62.code("A"), blosum62.code("C"), blosum62.code("W")
+    dense = ([a, a, a, c] * model.ELEMENTS)[:model.ELEMENTS]
+    plan.mode(0, 100)
+    plan.query([w] * model.ELEMENTS)
+    plan.profile(blosum_profile(dense))
+    plan.thresholds(4, 10)
+    plan.pass_start()
+
+    # The array fills with A before the query that matches it is written, so
+    # the next shifts start four runs in every group at once. Held records
+    # then block the units, the seed FIFOs and every merge loop, each loop
+    # with runs to go, when a short reset arrives.
+    plan.residues([a] * (model.ELEMENTS + 8))
+    plan.hold_records(500)
+    plan.query(dense)
+    plan.residues([a] * 4)
+    plan.reset(150, 1)
+
+    # thresholds in the first cycle after reset; a threshold of 0 turns any
+    # seed left over from before the reset into a record
+    plan.thresholds(6, 0)
+    query = random_sequence(rng, model.ELEMENTS)
+    plan.query(query)
+    plan.profile(blosum_profile(query))
+    plan.pass_start()
+    plan.residues(planted_sequence(rng, query, 600, rate=0.03))
+    plan.drain()
+
+    # a reset in the middle of the stream, then the same query again
+    plan.hold_records(600)
+    plan.residues(planted_sequence(rng, query, 300, rate=0.05))
+    plan.reset(0, 3)
+    plan.thresholds(16, 24)
+    plan.query(query)
+    plan.pass_start()
+    plan.residues(planted_sequence(rng, query, 800, rate=0.03))
+    return plan.finish()
+
+
+TILE_RUNS = {"workload": tile_workload, "dense": tile_dense, "units": tile_units, "hold": tile_hold,
+             "guard": tile_guard, "reset": tile_reset}
 
 
 def tile_files(out):
@@ -596,7 +734,6 @@ TOP_END = 0xFF
 
 EXPECT_PASS_END = 0x02
 EXPECT_BOUNDARY = 0x03
-EXPECT_RESET = 0x04
 EXPECT_END = 0xFF
 
 RESET_CORE = 0
@@ -986,8 +1123,8 @@ def top_gaps(rng):
     plan.residues(planted_from(rng, queries, 500, 0.06))
     plan.words(model.pass_end_packet())
 
-    # partial profile packets, one reaching past position 255; a word hit
-    # keeps a positive score, so every segment has a start
+    # partial profile packets, one reaching past position 255, in which a
+    # word hit keeps a positive score
     def rows(query, first, count, low, high):
         table = [[rng.randint(low, high) for _ in range(24)] for _ in range(count)]
         for offset, row in enumerate(table):
@@ -1023,8 +1160,7 @@ def top_packets(rng):
     plan.words(cut[:8])
     plan.words(model.thresholds_packet(16, 22))
     # a profile packet cut short by a residue word keeps its whole positions;
-    # the loaded query's own residue scores at least 1, so that every segment
-    # has a start
+    # the loaded query's own residue scores at least 1
     changed = [[rng.randint(-6, 10) for _ in range(24)] for _ in range(model.ELEMENTS)]
     loaded = plan.block.tiles[0].query
     for position, row in enumerate(changed):
@@ -1043,6 +1179,36 @@ def top_packets(rng):
     return plan.finish()
 
 
+def top_positions(rng):
+    plan = TopPlan(rng)
+    query, filler = split_alphabet(rng, model.ELEMENTS)
+    plan.mode(100, 100)
+    plan.configure([query], 0, 12)
+    plan.words(model.pass_start_packet())
+
+    # Pieces of seven residues, two words around a cut, each on the diagonal
+    # after the one before. Every group of every tile sees vectors of two runs
+    # in consecutive cycles, so its flag FIFO queues them, and the four
+    # offsets start a seed at nearly every query position.
+    stream = filler(20)
+    for offset in range(4):
+        for first in range(offset, model.ELEMENTS - 6, 6):
+            stream += query[first:first + 3] + filler(1) + query[first + 4:first + 7]
+        stream += filler(30)
+
+    # single words for the positions that the pieces leave out
+    found = {q for q, _ in model.find_seeds(query, len(query), stream, 0, len(stream))}
+    for first in sorted(set(range(model.ELEMENTS - 2)) - found):
+        stream += query[first:first + 3] + filler(3)
+    found = {q for q, _ in model.find_seeds(query, len(query), stream, 0, len(stream))}
+    if found != set(range(model.ELEMENTS - 2)):
+        sys.exit("make_cases: positions run misses query positions "
+                 + " ".join(str(q) for q in sorted(set(range(model.ELEMENTS - 2)) - found)))
+    plan.residues(stream)
+    plan.words(model.pass_end_packet())
+    return plan.finish()
+
+
 TOP_RUNS = {
     "workload": top_workload,
     "dense": top_dense,
@@ -1055,6 +1221,7 @@ TOP_RUNS = {
     "pass_mix": top_pass_mix,
     "gaps": top_gaps,
     "packets": top_packets,
+    "positions": top_positions,
 }
 
 
@@ -1072,13 +1239,14 @@ def top_files(out):
 # main
 
 def extend_files(out):
-    events, expect, counts, records, rejected = extend_cases(random.Random(20240611))
+    events, expect, counts, records, rejected, unimproved = extend_cases(random.Random(20240611))
     write_hex(os.path.join(out, "extend_events.hex"), 104, events,
               "cycle[103:76] kind[75:72] payload[71:0]")
     write_hex(os.path.join(out, "extend_expect.hex"), 160, expect,
               "accept[159:128] cycles[127:112] busy_word[106:80] class[79:76] record[75] "
               "qstart[74:67] length[66:58] score[57:46] word[45:19] slot[18:15]")
-    return f"extend: {len(expect)} seeds {counts}, records {records}, rejected {rejected}"
+    return (f"extend: {len(expect)} seeds {counts}, records {records}, "
+            f"left phase unimproved {unimproved}, rejected {rejected}")
 
 
 GROUPS = {"extend": extend_files, "tile": tile_files, "top": top_files}

@@ -78,10 +78,16 @@ GROUP_SIZE = _parameter(_package, "GROUP_SIZE")
 UNITS = _parameter(_package, "UNITS")
 TILES = _parameter(_package, "TILES")
 WINDOW_WORDS = _parameter(_package, "WINDOW_WORDS")
+GROUPS = _parameter(_package, "GROUPS")
 
 RESIDUES_PER_WORD = 12
 PROFILE_POSITIONS = 256
 FLUSH_DELIMITERS = ELEMENTS - 1
+
+# the plan's age guard limit, in words
+GUARD_WORDS = 120
+if _parameter(_package, "GUARD_WORDS") != GUARD_WORDS:
+    raise PackageError(f"GUARD_WORDS = {_package['GUARD_WORDS']}, the plan gives {GUARD_WORDS}")
 
 # the interface's formats hold these sizes
 if not 3 <= ELEMENTS <= PROFILE_POSITIONS:
@@ -121,8 +127,9 @@ PASS_COUNT_MASK = (1 << 30) - 1
 
 
 class ModelError(Exception):
-    """The stimulus left the specification (an unloaded profile entry, an
-    undefined segment start, a read past the database); the case must change."""
+    """The stimulus left the specification (an unloaded profile entry, a
+    segment start beyond the record's field, a read past the database); the
+    case must change."""
 
 
 def signed5(value):
@@ -195,10 +202,10 @@ def extend(db, profile, qlen, xdrop, threshold, qpos, dbpos):
         reads.append(p)
         return db[p]
 
-    # left phase
+    # left phase; a segment that it never improves starts after the seed word
     score = 0
     best = 0
-    qstart = None
+    qstart = qpos + 3
     q = qpos + 2
     p = dbpos + 2
     steps = 0
@@ -249,8 +256,8 @@ def extend(db, profile, qlen, xdrop, threshold, qpos, dbpos):
     result.reads = reads
     result.record = None
     if best >= threshold:
-        if qstart is None:
-            raise ModelError(f"seed q={qpos} p={dbpos}: record with an undefined segment start")
+        if qstart > 0xFF:
+            raise ModelError(f"seed q={qpos} p={dbpos}: segment start {qstart} does not fit the record")
         result.record = (qstart, qend - qstart + 1, best, dbpos + (qstart - qpos))
     return result
 

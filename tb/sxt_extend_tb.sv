@@ -5,7 +5,7 @@ module sxt_extend_tb;
 
   localparam int EVENT_LIMIT = 65536;
   localparam int SEED_LIMIT = 8192;
-  localparam int CLASSES = 8;
+  localparam int CLASSES = 9;
 
   localparam logic [3:0] EV_DB = 4'd1;
   localparam logic [3:0] EV_PROFILE = 4'd2;
@@ -90,7 +90,8 @@ module sxt_extend_tb;
   int seed_count;
 
   string class_name [CLASSES] = '{"random", "blosum", "xdrop", "query_end",
-                                  "db_zero", "delimiter", "long", "record_hold"};
+                                  "db_zero", "delimiter", "long", "record_hold",
+                                  "unimproved"};
   int class_seeds [CLASSES];
   int class_records [CLASSES];
   int class_errors [CLASSES];
@@ -166,8 +167,16 @@ module sxt_extend_tb;
     rst_n <= 1'b1;
   end
 
+  task automatic check_busy();
+    if (busy !== 1'b1) fail("busy low while the unit holds a seed");
+    if (busy_word !== current[106:80]) begin
+      fail($sformatf("busy_word %0d, expected %0d", busy_word, current[106:80]));
+    end
+  endtask
+
   task automatic check_idle();
     if (rec_valid !== 1'b0) fail("rec_valid while idle");
+    if (cycle >= 2 && busy !== 1'b0) fail("busy while idle");
     if (cycle >= 2 && seed_ready !== 1'b1) fail("seed_ready low while idle");
     if (seed_valid && seed_ready) begin
       if (seed_index >= seed_count) begin
@@ -207,15 +216,11 @@ module sxt_extend_tb;
           if (cycle < accept_cycle + duration) begin
             if (rec_valid !== 1'b0) fail($sformatf("rec_valid in cycle %0d of %0d", cycle - accept_cycle, duration));
             if (seed_ready !== 1'b0) fail("seed_ready while extending");
-            if (cycle >= accept_cycle + 2 && cycle < accept_cycle + duration - 1) begin
-              if (busy !== 1'b1) fail("busy low while extending");
-              if (busy_word !== current[106:80]) begin
-                fail($sformatf("busy_word %0d, expected %0d", busy_word, current[106:80]));
-              end
-            end
+            check_busy();
           end else if (current[75]) begin
             if (rec_valid !== 1'b1) fail($sformatf("no rec_valid in cycle %0d", duration));
             if (seed_ready !== 1'b0) fail("seed_ready with a record held");
+            check_busy();
             check_record(current);
             class_records[current[79:76]]++;
             state = HOLDING;
@@ -233,6 +238,7 @@ module sxt_extend_tb;
         HOLDING: begin
           if (rec_valid !== 1'b1) fail("rec_valid dropped before rec_ready");
           if (seed_ready !== 1'b0) fail("seed_ready with a record held");
+          check_busy();
           check_record(current);
           if (rec_valid && rec_ready) begin
             state = IDLE;

@@ -15,10 +15,18 @@ module sxt_tile_tb;
   localparam logic [7:0] OP_DELIMITERS = 8'h06;
   localparam logic [7:0] OP_READY_HOLD = 8'h07;
   localparam logic [7:0] OP_SIZE = 8'h08;
+  localparam logic [7:0] OP_GUARD = 8'h09;
+  localparam logic [7:0] OP_RESET = 8'h0A;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [7:0] EXPECT_RECORD = 8'h01;
   localparam logic [7:0] EXPECT_ACK = 8'h03;
+  localparam logic [7:0] EXPECT_RESET = 8'h04;
+
+  // A residue sent into an empty skid FIFO is the array's newest 4 cycles
+  // later, stall_req may follow the guard by 3 more, and the bench samples
+  // the port one cycle after that.
+  localparam int GUARD_LATENCY = 8;
 
   // clock and reset
   localparam real PERIOD_NS = 0.943;
@@ -139,6 +147,22 @@ module sxt_tile_tb;
   logic [63:0] held_data;
   logic ack_before;
 
+  // age guard check
+  int position;
+  bit guard_armed;
+  int guard_position;
+  int guard_keep;
+  int guard_sent;
+  bit guard_tripped;
+  int guard_checks;
+
+  // reset in mid-run
+  bit running;
+  int reset_wait;
+  int reset_length;
+  int reset_left;
+  int resets_done;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
@@ -147,7 +171,8 @@ module sxt_tile_tb;
   task automatic open_epoch();
     epoch_start = epoch_end + 1;
     epoch_end = epoch_start;
-    while (epoch_end < expect_count && expected[epoch_end][71:64] != EXPECT_ACK) epoch_end++;
+    while (epoch_end < expect_count && expected[epoch_end][71:64] != EXPECT_ACK
+           && expected[epoch_end][71:64] != EXPECT_RESET) epoch_end++;
     epoch_found = 0;
     record_cycles.delete();
     epoch_first_cycle = -1;
@@ -198,8 +223,10 @@ module sxt_tile_tb;
 
   task automatic finish_run();
     if (epoch_start < expect_count) fail("run ended with a drain outstanding");
-    $display("test %s: %0d records, %0d drains, %0d stall cycles, widest record span %0d cycles",
-             test_name, records_seen, epochs_done, stall_cycles, widest_span);
+    $display("test %s: %0d records, %0d drains, %0d resets, %0d stall cycles, widest record span %0d cycles",
+             test_name, records_seen, epochs_done, resets_done, stall_cycles, widest_span);
+    if (guard_checks > 0) $display("age guard trips checked: %0d", guard_checks);
+    if (guard_armed) fail("run ended during an age guard check");
     if (fewest_parallel <= UNITS) $display("units working at once: at least %0d", fewest_parallel);
     if (test_name == "dense" && stall_cycles == 0) fail("stall_req never rose under the dense load");
     if (errors == 0) $display("BENCH PASS");
@@ -218,12 +245,27 @@ module sxt_tile_tb;
     cfg_addr = 9'd0;
     cfg_data = '0;
     rec_ready = 1'b0;
+    running = 1'b0;
     repeat (10) @(posedge clk_core);
     rst_n <= 1'b1;
   end
 
+  // starts a reset that the case asks for in mid-run
+  task automatic assert_reset();
+    rst_n <= 1'b0;
+    reset_left = reset_length;
+    if (epoch_end >= expect_count || expected[epoch_end][71:64] != EXPECT_RESET) begin
+      fail("reset where the case expects none");
+    end
+    open_epoch();
+    resets_done++;
+    held_valid = 1'b0;
+    stall_history = '0;
+    position = 0;
+  endtask
+
   always @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!running && !rst_n) begin
       cycle = 0;
       errors = 0;
       op_index = 0;
@@ -242,15 +284,23 @@ module sxt_tile_tb;
       hold_until = 0;
       held_valid = 1'b0;
       ack_before = 1'b0;
+      position = 0;
+      guard_armed = 1'b0;
+      guard_checks = 0;
+      reset_wait = 0;
+      reset_left = 0;
+      resets_done = 0;
       for (int i = 0; i < EXPECT_LIMIT; i++) seen[i] = 1'b0;
       open_epoch();
     end else begin
+      running = 1'b1;
+
       // outputs of this cycle
       if (stall_req === 1'b1) stall_cycles++;
       if (held_valid && (rec_valid !== 1'b1 || rec_data !== held_data)) begin
         fail("rec_valid or rec_data changed before rec_ready");
       end
-      held_valid = rec_valid && !rec_ready;
+      held_valid = rec_valid && !rec_ready && rst_n;
       held_data = rec_data;
       if (rec_valid === 1'b1 && rec_ready) begin
         take_record(rec_data);
@@ -276,6 +326,38 @@ module sxt_tile_tb;
         end
       end
       ack_before = cfg_ack === 1'b1;
+
+      // stall_req is low until the residue that takes the newest word to the
+      // oldest waiting seed's leftmost word plus 120 is sent, rises within the
+      // latency after it, and stays high while that seed waits
+      if (guard_armed) begin
+        if (guard_sent < 0 || cycle <= guard_sent) begin
+          if (stall_req !== 1'b0) begin
+            fail($sformatf("stall_req before the age guard's condition (position %0d of %0d sent)",
+                           position, guard_position));
+            guard_armed = 1'b0;
+          end
+        end else if (!guard_tripped) begin
+          if (stall_req === 1'b1) begin
+            guard_tripped = 1'b1;
+            guard_checks++;
+            if (verbose) $display("cycle %0d: age guard tripped %0d cycles after its condition", cycle, cycle - guard_sent);
+            if (cycle >= hold_until) fail("age guard case: the record hold ended before the trip");
+          end else if (cycle > guard_sent + GUARD_LATENCY) begin
+            fail($sformatf("stall_req not raised %0d cycles after the age guard's condition", GUARD_LATENCY));
+            guard_armed = 1'b0;
+          end
+        end else if (cycle <= hold_until + guard_keep) begin
+          if (stall_req !== 1'b1) begin
+            fail($sformatf("stall_req fell %0d cycles after the record hold, with a seed past the guard waiting",
+                           cycle - hold_until));
+            guard_armed = 1'b0;
+          end
+        end else begin
+          guard_armed = 1'b0;
+        end
+      end
+
       if (cycle - progress_cycle > 100000) begin
         fail("no progress for 100000 cycles");
         finish_run();
@@ -292,6 +374,23 @@ module sxt_tile_tb;
       cfg_addr <= 9'($urandom);
       rec_ready <= cycle >= hold_until && ($urandom % 100) < ready_percent;
       symbol_sent = 1'b0;
+
+      // a reset asked for by the case, with the next op in the first cycle
+      // after it ends
+      if (reset_wait > 0) begin
+        reset_wait--;
+        if (reset_wait == 0) assert_reset();
+        symbol_sent = 1'b1;
+      end else if (reset_left > 0) begin
+        reset_left--;
+        if (reset_left == 0) begin
+          rst_n <= 1'b1;
+          progress_cycle = cycle;
+        end else begin
+          symbol_sent = 1'b1;
+        end
+      end
+
       while (!symbol_sent && !waiting_ack && op_index < op_count) begin
         case (ops[op_index][95:88])
           OP_RESIDUES, OP_DELIMITERS: begin
@@ -310,6 +409,8 @@ module sxt_tile_tb;
               bcast_valid <= 1'b1;
               bcast_kind <= BCAST_RESIDUE;
               bcast_code <= op_codes[4:0];
+              if (guard_armed && position == guard_position) guard_sent = cycle;
+              position++;
               if (ops[op_index][95:88] == OP_RESIDUES) op_codes = op_codes >> 5;
               op_left--;
               symbol_sent = 1'b1;
@@ -323,6 +424,7 @@ module sxt_tile_tb;
               bcast_valid <= 1'b1;
               bcast_kind <= (ops[op_index][95:88] == OP_MARKER) ? BCAST_MARKER : BCAST_PASS_START;
               waiting_ack = ops[op_index][95:88] == OP_MARKER;
+              if (ops[op_index][95:88] == OP_PASS_START) position = 0;
               op_index++;
             end
           end
@@ -341,6 +443,21 @@ module sxt_tile_tb;
             op_index++;
           end
           OP_SIZE: op_index++;
+          OP_GUARD: begin
+            guard_armed = 1'b1;
+            guard_position = int'(ops[op_index][29:0]);
+            guard_keep = int'(ops[op_index][47:32]);
+            guard_sent = -1;
+            guard_tripped = 1'b0;
+            op_index++;
+          end
+          OP_RESET: begin
+            reset_wait = int'(ops[op_index][15:0]);
+            reset_length = int'(ops[op_index][31:16]);
+            if (reset_wait == 0) assert_reset();
+            symbol_sent = 1'b1;
+            op_index++;
+          end
           OP_MODE: begin
             gap_percent = int'(ops[op_index][7:0]);
             ready_percent = int'(ops[op_index][15:8]);
