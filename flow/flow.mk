@@ -1,0 +1,137 @@
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+PLATFORM_COPY := $(PROJECT_ROOT)/build/platform/asap7
+
+# threads for every OpenROAD run
+FLOW_CORES := 8
+FLOW_OPENROAD := $(or $(wildcard $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad),openroad)
+
+# the platform config overwrites DONT_USE_CELLS, so the whole list goes on
+# the command line. DFFHQx4 has no scan twin, and RVT cells are loaded only
+# for the clock gate that the RTL instantiates.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# synthesis maps to LVT alone. Mapped with SLVT as well, ABC puts a quarter of
+# the cells on SLVT, which leaves repair no room under the 28% bound.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# SDC files, overridable while the constraints are pending
+TILE_SDC ?= $(PROJECT_ROOT)/constraints/sxt_tile.sdc
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/sxt_top.sdc
+
+# ORFS call for one level: $(call orfs,LEVEL,SDC,DONT_USE)
+# ORFS runs the sub-steps of a stage as goals of one make, so it runs serially.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)/$(1)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_COPY) \
+  NUM_CORES=$(FLOW_CORES) \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+  SDC_FILE=$(2) \
+  DONT_USE_CELLS="$(if $(3),$(3),$(FLOW_DONT_USE))"
+
+# content stamps: a stage's .inputs file holds the hashes of everything it
+# reads and is rewritten only when that text changes, so make's date test
+# on it is a content test. A stage's .done file copies its .inputs.
+hash_files = sha256sum $(1) | sed "s|$(PROJECT_ROOT)/||"
+update_stamp = if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# settings that synthesis reads
+SYNTH_SETTINGS := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL \
+  SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS SYNTH_BLACKBOXES ADDER_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS \
+  SYNTH_CANONICALIZE_TCL CORNER ASAP7_USE_VT LIB_FILES DONT_USE_CELLS
+
+# placed layout picture: $(call layout_picture,LEVEL,NAME,PIXELS,AREA)
+# the top's cells are too small to draw across the whole strip, so its west
+# end and first tiles get a picture of their own.
+layout_picture = LAYOUT_ODB=$(FLOW_BUILD)/$(1)/results/3_place.odb LAYOUT_PNG=$(FLOW_BUILD)/$(1)/$(2).png \
+  LAYOUT_PIXELS=$(3) LAYOUT_AREA="$(4)" QT_QPA_PLATFORM=offscreen \
+  $(FLOW_OPENROAD) -gui -no_splash -exit $(FLOW_MK_DIR)/scripts/save_layout.tcl
+
+# hook scripts read by a level's floorplan and placement
+level_hooks = $(sort $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,scan_*.tcl pins.tcl guides.tcl pdn_*.tcl place*.tcl save_layout.tcl \
+  $(if $(filter sxt_tile,$(1)),tile_*.tcl,top_*.tcl))))
+
+.PHONY: platform tile-synth tile-place tile-abstract top-synth top-place FORCE
+.PRECIOUS: $(FLOW_BUILD)/%/synth.inputs $(FLOW_BUILD)/%/synth.done \
+  $(FLOW_BUILD)/%/place.inputs $(FLOW_BUILD)/%/place.done
+FORCE:
+
+platform: $(FLOW_BUILD)/platform.done
+tile-synth: $(FLOW_BUILD)/sxt_tile/synth.done
+tile-place: $(FLOW_BUILD)/sxt_tile/place.done
+tile-abstract: $(FLOW_BUILD)/sxt_tile/abstract.done
+top-synth: $(FLOW_BUILD)/sxt_top/synth.done
+top-place: $(FLOW_BUILD)/sxt_top/place.done
+
+# platform copy
+$(FLOW_BUILD)/platform.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ $(call hash_files,$(FLOW_MK_DIR)/setup_platform.sh); \
+	   find $(FLOW_HOME)/platforms/asap7 -type f | sort | xargs sha256sum | sed "s|$(FLOW_HOME)/||"; } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/platform.done: $(FLOW_BUILD)/platform.inputs
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_MK_DIR)/setup_platform.sh $(PLATFORM_COPY)
+	cp $< $@
+
+# stages run through ORFS's do- targets, which ignore file dates, so only
+# the content stamps decide what is redone. Synthesis of either level ends
+# at the netlist, since the top's database needs the tile's abstract.
+$(FLOW_BUILD)/%/synth.inputs: $(FLOW_BUILD)/platform.done FORCE
+	@mkdir -p $(@D)
+	@{ $(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)),$(FLOW_SYNTH_DONT_USE)) \
+	     $(addprefix print-,$(SYNTH_SETTINGS)) | sed "s|$(PROJECT_ROOT)/||g"; \
+	   $(call hash_files,$(FLOW_BUILD)/platform.done $(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)) \
+	     $(wildcard $(FLOW_MK_DIR)/scripts/synth_*.tcl) \
+	     $$($(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC))) print-VERILOG_FILES \
+	        | sed -n 's/^VERILOG_FILES: //p')); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/synth.done: $(FLOW_BUILD)/%/synth.inputs
+	@mkdir -p $(FLOW_BUILD)/$*/logs
+	$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)),$(FLOW_SYNTH_DONT_USE)) clean_synth
+	$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)),$(FLOW_SYNTH_DONT_USE)) \
+	  do-yosys-canonicalize do-yosys
+	cp $< $@
+
+# floorplan and placement of either level
+$(FLOW_BUILD)/sxt_top/place.inputs: $(FLOW_BUILD)/sxt_tile/abstract.done
+$(FLOW_BUILD)/%/place.inputs: $(FLOW_BUILD)/%/synth.done FORCE
+	@{ echo '$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)))'; \
+	   $(call hash_files,$(FLOW_MK_DIR)/$*/config.mk $(call level_hooks,$*) \
+	     $(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC)) \
+	     $(FLOW_BUILD)/$*/results/1_2_yosys.v \
+	     $(if $(filter sxt_top,$*),$(FLOW_BUILD)/sxt_tile/abstract.done)); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/place.done: $(FLOW_BUILD)/%/place.inputs
+	$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC))) clean_floorplan clean_place
+	$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC))) do-1_synth do-floorplan do-place
+	$(call orfs,$*,$(if $(filter sxt_tile,$*),$(TILE_SDC),$(TOP_SDC))) run \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report
+	$(call layout_picture,$*,$*_placed,800,)
+	$(if $(filter sxt_top,$*),$(call layout_picture,$*,$*_placed_west,1600,0 0 400 180))
+	cp $< $@
+
+# the tile's abstract is written from its placed database, one corner per
+# session, from the placed SDC without its set_driving_cell.
+$(FLOW_BUILD)/sxt_tile/abstract.inputs: $(FLOW_BUILD)/sxt_tile/place.done FORCE
+	@{ $(call hash_files,$(FLOW_BUILD)/sxt_tile/place.done $(FLOW_MK_DIR)/scripts/tile_abstract.tcl \
+	     $(FLOW_BUILD)/sxt_tile/results/3_place.odb); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/sxt_tile/abstract.done: $(FLOW_BUILD)/sxt_tile/abstract.inputs
+	rm -rf $(FLOW_BUILD)/sxt_tile/abstract
+	for corner in slow fast; do \
+	  $(call orfs,sxt_tile,$(TILE_SDC)) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    || exit 1; \
+	done
+	{ cat $<; cd $(FLOW_BUILD)/sxt_tile/abstract && sha256sum *; } > $@

@@ -1,0 +1,223 @@
+# chains are ordered by placed location, so the cells need a placement
+# first. When every pin was placed at the floorplan, the flow skips this
+# step's global placement, and a wirelength-only one is run here instead.
+
+set block [ord::get_db_block]
+
+proc ::scan_placed { block } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isCore] && ![$inst isPlaced] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+if { ![::scan_placed $block] } {
+  log_cmd global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+proc ::scan_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# splits flops into count chains of equal length, each a band of the
+# placement sorted by x. A chain climbs the west half of its band and comes
+# back down the east half, so it starts and ends at the south edge.
+proc ::scan_partition { flops count } {
+  set located {}
+  foreach flop $flops {
+    lassign [::scan_center $flop] x y
+    lappend located [list $x $y $flop]
+  }
+  set located [lsort -real -index 0 $located]
+  set total [llength $located]
+  set chains {}
+  for { set k 0 } { $k < $count } { incr k } {
+    set first [expr {$k * $total / $count}]
+    set last [expr {($k + 1) * $total / $count - 1}]
+    set band [lrange $located $first $last]
+    set half [expr {[llength $band] / 2}]
+    set up [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 1 [lrange $band $half end]]
+    lappend chains [lmap entry [concat $up $down] { lindex $entry 2 }]
+  }
+  return $chains
+}
+
+# splits flops into count chains that each run the length of the strip from
+# west to east: a serpentine through 10 um columns, dealt round robin, so
+# every chain ends at the east edge beside its scan_out.
+proc ::scan_interleave { flops count } {
+  set column_width [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set located {}
+  foreach flop $flops {
+    lassign [::scan_center $flop] x y
+    set column [expr {$x / $column_width}]
+    set rank [expr {$column % 2 ? -$y : $y}]
+    lappend located [list $column $rank $flop]
+  }
+  set ordered [lsort -integer -index 0 [lsort -real -index 1 $located]]
+  set chains [lrepeat $count {}]
+  set index 0
+  foreach entry $ordered {
+    lset chains [expr {$index % $count}] end+1 [lindex $entry 2]
+    incr index
+  }
+  return $chains
+}
+
+# drivers and loads are odb iterms or bterms
+proc ::scan_net_of_driver { block driver name } {
+  set net [$driver getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $driver connect $net
+  }
+  return $net
+}
+
+proc ::scan_remove_dead_driver { net } {
+  if { $net == "NULL" } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] != "INPUT" } {
+      return
+    }
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if { [string match TIE* $master] || [string match BUF* $master] } {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        ::scan_remove_dead_driver $input
+      }
+    }
+  }
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc ::scan_link { block driver load name } {
+  set old [$load getNet]
+  set net [::scan_net_of_driver $block $driver $name]
+  if { $old == $net } {
+    return
+  }
+  if { $old != "NULL" } {
+    $load disconnect
+    ::scan_remove_dead_driver $old
+  }
+  $load connect $net
+}
+
+# one chain: a list of links, each an odb iterm or bterm pair (in, out)
+proc ::scan_stitch_chain { block name head items tail } {
+  set driver $head
+  set index 0
+  foreach item $items {
+    lassign $item scan_input scan_output
+    ::scan_link $block $driver $scan_input ${name}_$index
+    set driver $scan_output
+    incr index
+  }
+  ::scan_link $block $driver $tail ${name}_$index
+}
+
+proc ::scan_flop_item { flop } {
+  return [list [$flop findITerm SI] [$flop findITerm QN]]
+}
+
+proc ::scan_port { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 911 "scan port $name missing"
+  }
+  return $bterm
+}
+
+# every scan flop on the shift enable
+set enable_net [[::scan_port $block scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend scan_flops $inst
+    set se [$inst findITerm SE]
+    if { [$se getNet] != $enable_net } {
+      if { [$se getNet] != "NULL" } {
+        $se disconnect
+      }
+      $se connect $enable_net
+    }
+  }
+}
+
+set core_chains $::env(SCAN_CORE_CHAINS)
+set tiles [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sxt_tile" } { continue }
+  list [lindex [::scan_center $inst] 0] $inst
+}]]
+set tiles [lmap entry $tiles { lindex $entry 1 }]
+
+if { [llength $tiles] == 0 } {
+  set core_flops $scan_flops
+  set fabric_flops {}
+} else {
+  set fabric {}
+  foreach cell [all_registers -clock clk_fabric -cells] {
+    dict set fabric [sta::sta_to_db_inst $cell] 1
+  }
+  set core_flops {}
+  set fabric_flops {}
+  foreach flop $scan_flops {
+    if { [dict exists $fabric $flop] } {
+      lappend fabric_flops $flop
+    } else {
+      lappend core_flops $flop
+    }
+  }
+}
+
+if { [llength $tiles] == 0 } {
+  set chains [::scan_partition $core_flops $core_chains]
+} else {
+  set chains [::scan_interleave $core_flops $core_chains]
+}
+for { set k 0 } { $k < $core_chains } { incr k } {
+  set items {}
+  foreach tile $tiles {
+    lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
+  }
+  foreach flop [lindex $chains $k] {
+    lappend items [::scan_flop_item $flop]
+  }
+  ::scan_stitch_chain $block scan_chain_$k \
+    [::scan_port $block "scan_in\[$k\]"] $items [::scan_port $block "scan_out\[$k\]"]
+  utl::info FLW 912 "scan chain $k: [llength $tiles] tiles, [llength [lindex $chains $k]] flops"
+}
+
+if { [llength $fabric_flops] > 0 } {
+  set k $core_chains
+  set items [lmap flop [lindex [::scan_interleave $fabric_flops 1] 0] { ::scan_flop_item $flop }]
+  ::scan_stitch_chain $block scan_chain_$k \
+    [::scan_port $block "scan_in\[$k\]"] $items [::scan_port $block "scan_out\[$k\]"]
+  utl::info FLW 912 "scan chain $k: [llength $fabric_flops] fabric flops"
+}

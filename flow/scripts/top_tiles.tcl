@@ -1,0 +1,44 @@
+# tiles stand in the order of their instance names. Left free, the placer
+# pulled the ingress and egress logic into the spine, away from the edge
+# pins, so both ends are guided.
+
+source $::env(FLOW_SCRIPTS)/guides.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sxt_tile" } {
+    lappend tiles [list [$inst getName] $inst]
+  }
+}
+if { [llength $tiles] != 8 } {
+  utl::error FLW 951 "expected 8 sxt_tile instances, found [llength $tiles]"
+}
+
+set tile_width [expr {[[[lindex $tiles 0 1] getMaster] getWidth] / double($dbu)}]
+set x [expr {$core_west + $::env(TOP_WEST_END)}]
+set y [expr {$core_south + $::env(TOP_SPINE)}]
+set index 0
+foreach entry [lsort -dictionary -index 0 $tiles] {
+  lassign $entry name inst
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "tile %d  %-24s at (%.3f, %.3f)" $index $name \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set x [expr {$x + $tile_width + $::env(TILE_CHANNEL)}]
+  incr index
+}
+
+# ingress and egress ends
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+::place_guide ingress [list $core_west $core_south [expr {$core_west + $::env(TOP_WEST_END)}] $core_north] \
+  {u_ingress_port/ u_ingress_fifo/ u_ingress_reset/ u_core_reset/ u_decode/ u_source/ u_stall/}
+::place_guide egress [list [expr {$core_east - $::env(TOP_EAST_END)}] $core_south $core_east $core_north] \
+  {u_egress_fifo/ u_egress_pack/ u_egress_reset/}
