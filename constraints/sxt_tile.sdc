@@ -75,10 +75,10 @@ tile_ports $core_outside $port_budget {rec_ready} {rec_valid rec_data*}
 # modes hold them.
 tile_ports $core_outside $port_budget {scan_en test_mode scan_in*} {scan_out*}
 
-# The flow times scan_en and test_mode at the functional period, where they
-# are constant, and they change only under the 10 ns shift clock. The flow
-# therefore drops their setup checks and keeps their hold checks. Sign-off
-# never reads this exception, because both of its modes hold the two ports.
+# The flow times scan_en at the functional period, where it is constant, and
+# it changes only under the 10 ns shift clock. The flow therefore drops its
+# setup checks and keeps its hold checks. Sign-off never reads this
+# exception, because both of its modes hold the port.
 if {![info exists test_case]} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports scan_en]
 }

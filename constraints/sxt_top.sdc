@@ -23,6 +23,13 @@ if {[info exists test_case]} {
     set_case_analysis $value [get_ports $port]
   }
 }
+# test_mode selects only the reset synchronizer bypass and reaches no clock
+# gate, so the flow holds it at 0. Otherwise the flow would time the raw
+# resets through the bypass into the east end at the functional period, a
+# path that exists only in the shift mode.
+if {![info exists test_case]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -68,19 +75,21 @@ edge_ports $fabric_outside $fabric_test_budget {scan_in[8]} {scan_out[8]}
 edge_ports $core_outside $core_test_budget {scan_en test_mode} {}
 edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
 
-# The flow times scan_en and test_mode at the functional periods, where they
-# are constant, and they change only under the 10 ns shift clocks. The flow
-# therefore drops their setup checks and keeps their hold checks. Sign-off
-# never reads this exception, because both of its modes hold the two ports.
+# The flow times scan_en at the functional periods, where it is constant, and
+# it changes only under the 10 ns shift clocks. The flow therefore drops its
+# setup checks and keeps its hold checks. Sign-off never reads this
+# exception, because both of its modes hold the port.
 if {![info exists test_case]} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # resets
 # rst_core_n and rst_fabric_n are asynchronous and reach only the reset
 # synchronizers and their test_mode bypass, so they get a bound of one core
-# period in place of a clocked budget, and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# period in place of a clocked budget, and no hold check. In the shift mode
+# the bypass carries them on to the flops behind the synchronizers, and the
+# tester drives them as static inputs, so the bound is that mode's period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 # no hold check, since the synchronizers retime each release and the tester
 # holds both resets while the chains shift
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
