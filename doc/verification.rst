@@ -198,10 +198,26 @@ Coverage must reach 90% of lines and of branches over all runs. Of 30 mutants
 drawn over all modules the benches must catch 26, and of 20 more in control
 logic 14. The tile level is checked the same way with its own bench.
 
-At ``ELEMENTS`` = 256 the benches passed sign-off's mutant check at both
-levels (434 s for the tile, 676 s for the top). The tool lists the surviving
-mutants, and the list is kept in the run records. The survivors are being
-answered with better tests.
+At ``ELEMENTS`` = 192 the benches pass sign-off's mutant check at both
+levels: the tile's catch 29 of 30 and 20 of 20, the top's 28 of 30 and 19 of
+20. The survivors of the first draw were answered with the tile runs
+``guard`` and ``reset``, the top run ``positions`` and the ``busy`` checks of
+the extension bench. Four survivors remain, and none changes what a port
+shows:
+
+- a seed FIFO entry's clock gate with its clock inverted (tile): the entry is
+  written at the falling edge of the same cycle with stable data and read
+  only once the count shows it;
+- one bit of a seed FIFO's age-guard word stuck (top, tile 0): it moves one
+  guard's trip by at most one word, inside the window, while the top's
+  ingress FIFO and stall pipeline blur ``in_ready`` by about 100 residues;
+- the reset synchronizer's bypass forced on in functional mode (top): the
+  core's release also waits for the fabric-ready handshake, which always
+  comes later;
+- a seed position stage that loses its reset (top, tile 0): a stale seed is
+  extended at once with the reset threshold of 4095 and ends before any
+  packet can reach the tile. The tile run ``reset`` catches this fault at the
+  tile level.
 
 Power and static IR drop are judged by sign-off on the final layouts and have
 not been run. When the top's IR analysis first runs, the power that it gives

@@ -1,0 +1,125 @@
+Runs
+====
+
+One line a run that decided something. Timing is setup at the slow corner
+and hold at the fast corner, both before the clock tree, with the flow's
+estimated parasitics. Routing has not been run yet, so overflow and DRC
+counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 1f74777
+     - tile, top
+     - synthesis, 256 elements
+     -
+     -
+     -
+     - not run
+     - not run
+     - tile 13,074 um2 with SRAMs; top 2,195 um2
+   * - r02
+     - 1f74777
+     - tile
+     - placement, 256 elements
+     - -585
+     - -15,042
+     -
+     - not run
+     - not run
+     - 168 x 164 um
+   * - r03
+     - 0533198
+     - tile, top
+     - synthesis, 192 elements
+     -
+     -
+     -
+     - not run
+     - not run
+     - tile 12,079 um2 with SRAMs
+   * - r04
+     - 0533198
+     - tile
+     - placement
+     - +100.4
+     - 0
+     - -11.7
+     - not run
+     - not run
+     - 168 x 164 um, 47%
+   * - r04
+     - 0533198
+     - top
+     - placement
+     - +0.8 core, +0.3 fabric
+     - 0
+     - met
+     - not run
+     - not run
+     - about 1,440 x 180 um
+   * - r05
+     - 8be1362
+     - tile
+     - placement
+     - -4.3
+     - -4.3
+     - -9.9
+     - not run
+     - not run
+     - 152.9 x 164.2 um, 52.2%
+   * - r05
+     - 8be1362
+     - top
+     - placement
+     - +17.2 core, +65.1 fabric; -279.2 on maximum-delay bounds
+     - -19,600 (bounds)
+     - met
+     - not run
+     - not run
+     - 1,324.4 x 180 um
+
+   * - r06
+     - 2fae861
+     - top
+     - placement
+     - +0.7 core, +12.6 fabric; -29.0 on maximum-delay bounds
+     - -58.0 (bounds)
+     - met
+     - not run
+     - not run
+     - 1,324.4 x 180 um
+
+Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
+``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
+``r05_placement_192.rst``, ``r06_top_test_mode.rst``.
+
+Function runs on commit 1b29100 (``signoff run --only
+lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tile bench, 6 runs
+     - pass
+   * - top bench, 12 runs
+     - pass, ``bench_residues_per_kcycle`` = 1000
+   * - tile mutants
+     - pass, 29 of 30 and 20 of 20 caught
+   * - top mutants
+     - pass, 28 of 30 and 19 of 20 caught
+   * - latency check
+     - pass, 1,681 seeds cycle for cycle
