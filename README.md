@@ -35,8 +35,9 @@ segment records leave on a 64-bit egress stream at 800 MHz.
 | Sign-off (`signoff run`, every check, both levels) | not run; `--only lock,design,bench,mutants` and `--early` pass | CI, 8be1362 |
 
 Figures from placement are at the slow corner with ideal clocks and the
-flow's estimated parasitics; they are not sign-off figures. Nothing here is
-signed off yet.
+flow's estimated parasitics, and the SRAMs have typical-only timing views
+(derated 10%), so every timing figure here is an estimate. Nothing here is
+signed off yet. The run table and records are in `runs/index.rst`.
 
 ## Use
 
