@@ -101,6 +101,17 @@ counts are not available.
      - not run
      - 1,324.4 x 180 um
 
+   * - r07
+     - 5a5a819
+     - tile
+     - placement, CI from a clean checkout
+     - +0.8
+     - 0
+     - -9.9
+     - not run
+     - not run
+     - 152.9 x 164.2 um, 52.2%
+
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
 ``r05_placement_192.rst``, ``r06_top_test_mode.rst``.

@@ -38,3 +38,15 @@ buffers at about 70 ps a hop, on the estimate before global routing.
      - +0.7 ps
      - +12.6 ps
      - -29.0 ps, 2 endpoints
+
+The same commit's tile SDC drops the flow's setup exception on ``test_mode``,
+which the tile never reads. The tile was placed again in the clean-checkout CI
+run of commit 5a5a819 (r07 in the run table)::
+
+    slow  clk_core      max  worst      0.8 ps  total        0.0 ps  failing endpoints 0
+    fast  clk_core      min  worst     -9.9 ps  total    -1742.6 ps  failing endpoints 250
+
+Its worst path is now the window position stepping in extension unit 3
+(``issue_slot`` to ``issue_word``), and the query-length compare of r05 is no
+longer the worst. The margin is 0.8 ps, so the compare stays a candidate for a
+registered last query position.

@@ -17,16 +17,16 @@ segment records leave on a 64-bit egress stream at 800 MHz.
 
 | Target (requirements) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | placed, ideal clocks: tile -4.3 ps (r05, 8be1362), top +0.7 ps (r06, 2fae861) | r05, r06 |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | placed, ideal clocks: tile +0.8 ps (r07, 5a5a819), top +0.7 ps (r06, 2fae861) | r06, r07 |
 | Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | placed: top +12.6 ps | r06, 2fae861 |
-| Hold at FF, 8 ps uncertainty | before the clock tree: tile -9.9 ps (SRAM inputs), top met; not repaired yet | r05, 8be1362 |
+| Hold at FF, 8 ps uncertainty | before the clock tree: tile -9.9 ps (SRAM inputs), top met; not repaired yet | r07, 5a5a819 |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC; `signoff --early` sdc and constrained checks pass at both levels | CI, 8be1362 |
 | Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | bench, 1b29100 |
 | Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | latency check, 1b29100 |
 | No netlist contains `fakeram_256x128` | none in the synthesized tile and top | CI, 8be1362 |
 | Stall holds the broadcast within 7 core cycles | 4 cycles by construction; RTL assertion in every bench run | bench, 1b29100 |
 | SLVT at most 28% of cells | tile 0.02%, top 2.0% after placement | r05, 8be1362 |
-| Utilization 54% per tile | 52.2% after placement | r05, 8be1362 |
+| Utilization 54% per tile | 52.2% after placement | r07, 5a5a819 |
 | Channels between tiles at most 12 um | 8.06 to 8.11 um | r05, 8be1362 |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 power only | held by the floorplan check on the placed databases | r05, 8be1362 |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (910 to 911 flops each), top chains through the 8 tiles; shift simulation not run | r05, 8be1362 |
@@ -88,8 +88,8 @@ through placement with its floorplan and scan check.
 
 Open:
 
-- The tile misses setup at placement by 4.3 ps (0.5%) on the query-length
-  compare in each extension unit (r05).
+- The tile meets setup at placement by 0.8 ps only (r07); it missed by
+  4.3 ps in r05 on the query-length compare of each extension unit.
 - Hold is not repaired; the tile shows -9.9 ps at the fast corner before the
   clock tree.
 - The cell count is 59% over the estimate at the smallest allowed array
