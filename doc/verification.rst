@@ -104,8 +104,10 @@ sign-off's bench runs, and together they must finish within 40 s.
    * - ``gaps``
      - Random gaps in ``in_valid`` and ``out_ready``, a different query
        length, X-drop and threshold in each tile, and profile packets that
-       load part of the profile, one of them past position 255. Checks every
-       record against the model.
+       load part of the profile, one of them past position 255. The run
+       starts with ``test_mode`` at 1, set while both resets are held, so
+       the resets bypass their synchronizers. Checks every record against
+       the model.
      - port rules, per-tile configuration
      - passed at 192
    * - ``packets``
@@ -198,6 +200,15 @@ Coverage must reach 90% of lines and of branches over all runs. Of 30 mutants
 drawn over all modules the benches must catch 26, and of 20 more in control
 logic 14. The tile level is checked the same way with its own bench.
 
+Coverage is in CI. Before RTL freeze it stood at 100% of lines at both
+levels, and at 98.9% of branches in the tile and 99.4% in the top. The two
+branches left at each level are the state-hold arms of ``sxt_extend``: the
+unit's clock gate opens in the idle state only when a seed is accepted and
+in the record state only when ``rec_ready`` is high, so with ``scan_en`` at
+0 those arms never see a clock edge. They are not excluded. The three
+``test_mode`` arms of the reset control were reached by starting the
+``gaps`` run in test mode.
+
 At ``ELEMENTS`` = 192 the benches pass sign-off's mutant check at both
 levels: the tile's catch 29 of 30 and 20 of 20, the top's 28 of 30 and 19 of
 20. The survivors of the first draw were answered with the tile runs
@@ -275,7 +286,7 @@ Where each runs
      - What
    * - CI, every landing
      - ``signoff run`` with ``--only lock,design,bench`` at both levels, with
-       mutants once a bench passes and coverage from RTL freeze; the flow
+       mutants and coverage; the flow
        through global placement of the tile; ``signoff run --early`` on
        every level (the placed tile, the top's synthesized netlist); the
        floorplan and scan target check; ``scripts/check_latency.sh``;

@@ -730,6 +730,7 @@ TOP_SYNC = 0x06
 TOP_MARK_START = 0x07
 TOP_MARK_END = 0x08
 TOP_SIZE = 0x09
+TOP_TEST_MODE = 0x0A
 TOP_END = 0xFF
 
 EXPECT_PASS_END = 0x02
@@ -766,6 +767,12 @@ class TopPlan:
 
     def hold_egress(self, cycles):
         self.op(TOP_OUT_HOLD, cycles)
+
+    def test_mode(self):
+        """Sets test_mode while the bench holds both resets at the start."""
+        if len(self.items) != 1:
+            sys.exit("make_cases: test_mode is set only before the first word")
+        self.op(TOP_TEST_MODE, 1)
 
     def idle(self, cycles):
         self.op(TOP_IDLE, cycles)
@@ -1111,6 +1118,8 @@ def top_pass_mix(rng):
 
 def top_gaps(rng):
     plan = TopPlan(rng)
+    # in test mode the resets bypass their synchronizers and nothing else changes
+    plan.test_mode()
     lengths = [model.ELEMENTS, model.ELEMENTS - 56, 64, 3, 17, 130, model.ELEMENTS - 1, 100]
     queries = [random_sequence(rng, length) for length in lengths]
     plan.mode(100, 50)

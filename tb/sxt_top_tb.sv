@@ -19,6 +19,7 @@ module sxt_top_tb;
   localparam logic [7:0] TOP_MARK_START = 8'h07;
   localparam logic [7:0] TOP_MARK_END = 8'h08;
   localparam logic [7:0] TOP_SIZE = 8'h09;
+  localparam logic [7:0] TOP_TEST_MODE = 8'h0A;
   localparam logic [7:0] TOP_END = 8'hFF;
 
   localparam logic [7:0] EXPECT_RECORD = 8'h01;
@@ -33,6 +34,7 @@ module sxt_top_tb;
   logic clk_fabric = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_fabric_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // a delay known only at run time is scheduled as a possible zero delay,
   // which costs about a third of the run time, so the clock period is a
@@ -67,7 +69,7 @@ module sxt_top_tb;
     .out_ready(out_ready),
     .out_data(out_data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(9'h000),
     .scan_out(scan_out)
   );
@@ -271,6 +273,12 @@ module sxt_top_tb;
         end
         TOP_RESUME: return;
         TOP_SIZE: item++;
+        // test_mode is static and changes only while both resets are held
+        TOP_TEST_MODE: begin
+          if (rst_core_n !== 1'b0 || rst_fabric_n !== 1'b0) fail("test_mode changed outside a reset");
+          test_mode <= items[item][0];
+          item++;
+        end
         TOP_OUT_HOLD: begin
           out_hold_until = fabric_cycle + int'(items[item][31:0]);
           item++;
@@ -479,8 +487,8 @@ module sxt_top_tb;
       fail($sformatf("run ended in group %0d of %0d with %0d records outstanding",
                      group, group_count, group_left[group < group_count ? group : group_count - 1]));
     end
-    $display("test %s: %0d records and %0d pass end words checked, %0d residues in %0d core cycles",
-             test_name, records_taken, passes_taken, residues_in, core_cycles);
+    $display("test %s: %0d records and %0d pass end words checked, %0d residues in %0d core cycles, test_mode %0d",
+             test_name, records_taken, passes_taken, residues_in, core_cycles, test_mode);
     if (test_name == "egress_hold") begin
       $display("residues accepted while out_ready was held low: %0d", hold_residues);
     end
