@@ -29,6 +29,9 @@ CI_STEPS := \
   ci-top-function \
   ci-latency \
   ci-withdrawn-shape-bad \
+  ci-reset-x \
+  ci-reset-x-bad \
+  ci-vt-share-bad \
   ci-tile-place \
   ci-floorplan \
   ci-tile-early \
@@ -54,10 +57,10 @@ ci-steps:
 
 # function of each level
 ci-tile-function:
-	$(call signoff_run,signoff/sxt_tile.toml --only lock$(comma)design$(comma)bench$(comma)mutants,tile_function)
+	$(call signoff_run,signoff/sxt_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,tile_function)
 
 ci-top-function:
-	$(call signoff_run,signoff/sxt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants,top_function)
+	$(call signoff_run,signoff/sxt_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,top_function)
 
 # rebank latency evidence
 ci-latency:
@@ -93,21 +96,106 @@ ci-top-synth:
 ci-top-early:
 	$(call signoff_run,signoff/sxt_top.toml --early $(TOP_SYNTH),top_early)
 
-# full build and sign-off of both levels, not yet in place
-signoff:
-	@echo "make signoff: the build from a clean checkout to GDS is not in place yet."
-	@for product in $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds; do \
-	  test -e $$product || echo "  not built: $$product"; \
-	done
-	@exit 1
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the SDC that the flow wrote, with the mode files beside it
+VIEWS := $(BUILD)/views
 
-# hand-off views, not yet in place
-views:
-	@echo "make views: the hand-off views are not written yet."
-	@for product in $(TILE_VIEWS)/sxt_tile.lef $(TILE_VIEWS)/sxt_tile_slow.lib $(TILE_VIEWS)/sxt_tile_typical.lib $(TILE_VIEWS)/sxt_tile_fast.lib $(TILE_RESULTS)/6_final.gds; do \
-	  test -e $$product || echo "  not built: $$product"; \
+views: tile-abstract top-abstract
+	@for level in sxt_tile sxt_top; do \
+	  results=$(BUILD)/flow/$$level/results; abstract=$(BUILD)/flow/$$level/abstract; out=$(VIEWS)/$$level; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  cp $$results/6_final.gds $$out/$$level.gds; \
+	  cp $$results/6_final.v $$out/$$level.v; \
+	  cp $$results/6_final.spef $$out/$$level.spef; \
+	  cp $$results/6_final.sdc $$out/$$level.sdc; \
+	  cp $$abstract/$$level.lef $$out/$$level.lef; \
+	  for corner in slow typical fast; do cp $$abstract/$${level}_$$corner.lib $$out/; done; \
+	  cp constraints/$$level.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
+	  (cd $$out && sha256sum * > manifest.sha256); \
+	  echo "views of $$level in $$out"; \
 	done
-	@exit 1
+
+# full build from a clean checkout to GDS, the sign-off of each level, and
+# the project's own checks. Every step runs; the summary lists each result,
+# and the target fails unless sign-off passes at both levels and every own
+# check passes.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+OWN_CHECKS := \
+  own-scan-tile own-scan-top \
+  own-reset-tile own-reset-top \
+  own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast \
+  own-clock-tree-tile own-clock-tree-top \
+  own-floorplan own-vt-share own-stall own-stall-bad own-latency own-withdrawn-shape
+
+.PHONY: signoff-tile signoff-top $(OWN_CHECKS)
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; failed=0; \
+	for step in views signoff-tile signoff-top $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; else result=failed; failed=1; fi; \
+	  echo "$$step $$result: $$(tail -n 1 $(SIGNOFF_LOGS)/$$step.log)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	exit $$failed
+
+# sign-off of each level; only SIGNOFF PASS passes here
+signoff-tile:
+	signoff run -j $(SIGNOFF_CORES) signoff/sxt_tile.toml
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/sxt_tile/report.json
+
+signoff-top:
+	signoff run -j $(SIGNOFF_CORES) signoff/sxt_top.toml
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/sxt_top/report.json
+
+# own checks on the final netlists and databases
+own-reset-tile:
+	scripts/check_reset_x.sh tile
+	scripts/check_reset_x.sh tile $(TILE_RESULTS)/6_final.v
+
+own-reset-top:
+	scripts/check_reset_x.sh top
+	scripts/check_reset_x.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
+own-vt-share:
+	scripts/check_vt_share.tcl $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+own-stall:
+	scripts/check_stall_bound.sh
+
+own-stall-bad:
+	@mkdir -p $(BUILD)/checks
+	@if STALL_BUILD=$(BUILD)/checks/stall_bad scripts/check_stall_bound.sh tests/cases/stall_bound_late.args > $(BUILD)/checks/stall_bad.log 2>&1; then \
+	  echo "check_stall_bound passed a stall seen 3 cycles late"; exit 1; fi
+	@grep -q '^STALL_BOUND FAIL: longest stall to hold 8 core cycles' $(BUILD)/checks/stall_bad.log
+	@echo "check_stall_bound rejected tests/cases/stall_bound_late.args as expected"
+
+own-latency:
+	scripts/check_latency.sh
+
+own-withdrawn-shape:
+	scripts/check_withdrawn_shape.sh $(TILE_RESULTS) $(TOP_RESULTS)
+
+own-floorplan:
+	./$(FLOORPLAN_CHECK) $(TILE_RESULTS)/6_final.odb
+
+# four-state reset simulation of the RTL of both levels
+ci-reset-x:
+	scripts/check_reset_x.sh tile
+	scripts/check_reset_x.sh top
+
+# bad inputs of the own checks
+ci-reset-x-bad:
+	@mkdir -p $(BUILD)/ci
+	@if RESET_X_BUILD=$(BUILD)/ci/reset_x_bad scripts/check_reset_x.sh tile tests/cases/reset_x_bad_tile.v > $(BUILD)/ci/reset_x_bad.log 2>&1; then \
+	  echo "check_reset_x passed a tile with an unreset rec_valid"; exit 1; fi
+	@grep -q '^RESET_X FAIL sxt_tile netlist: [1-9]' $(BUILD)/ci/reset_x_bad.log
+	@echo "check_reset_x rejected tests/cases/reset_x_bad_tile.v as expected"
+
+ci-vt-share-bad:
+	@mkdir -p $(BUILD)/ci
+	@if scripts/check_vt_share.tcl tests/cases/vt_share_bad.v tests/cases/vt_share_bad.v > $(BUILD)/ci/vt_share_bad.log 2>&1; then \
+	  echo "check_vt_share passed 30% SLVT"; exit 1; fi
+	@grep -q '^VT_SHARE FAIL: SLVT 30.00%' $(BUILD)/ci/vt_share_bad.log
+	@echo "check_vt_share rejected tests/cases/vt_share_bad.v as expected"
 
 # test cases from the reference model
 model:

@@ -34,6 +34,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
   SDC_FILE=$(2) \
+  PROJECT_SDC=$(2) \
   DONT_USE_CELLS="$(if $(3),$(3),$(FLOW_DONT_USE))"
 
 # content stamps: a stage's .inputs file holds the hashes of everything it
@@ -54,13 +55,19 @@ layout_picture = LAYOUT_ODB=$(FLOW_BUILD)/$(1)/results/3_place.odb LAYOUT_PNG=$(
   LAYOUT_PIXELS=$(3) LAYOUT_AREA="$(4)" QT_QPA_PLATFORM=offscreen \
   $(FLOW_OPENROAD) -gui -no_splash -exit $(FLOW_MK_DIR)/scripts/save_layout.tcl
 
+# layout picture of a later stage: $(call layout_stage_picture,LEVEL,DATABASE,NAME,PIXELS,AREA)
+layout_stage_picture = LAYOUT_ODB=$(FLOW_BUILD)/$(1)/results/$(2).odb LAYOUT_PNG=$(FLOW_BUILD)/$(1)/$(3).png \
+  LAYOUT_PIXELS=$(4) LAYOUT_AREA="$(5)" QT_QPA_PLATFORM=offscreen \
+  $(FLOW_OPENROAD) -gui -no_splash -exit $(FLOW_MK_DIR)/scripts/save_layout.tcl
+
 # hook scripts read by a level's floorplan and placement
 level_hooks = $(sort $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,scan_*.tcl pins.tcl guides.tcl pdn_*.tcl place*.tcl save_layout.tcl \
   $(if $(filter sxt_tile,$(1)),tile_*.tcl,top_*.tcl))))
 
-.PHONY: platform tile-synth tile-place tile-abstract top-synth top-place FORCE
-.PRECIOUS: $(FLOW_BUILD)/%/synth.inputs $(FLOW_BUILD)/%/synth.done \
-  $(FLOW_BUILD)/%/place.inputs $(FLOW_BUILD)/%/place.done
+.PHONY: platform tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-abstract \
+  top-synth top-place top-cts top-grt top-route top-final top-abstract FORCE
+# stamps are never intermediate: a lost .inputs would redo its stage
+.SECONDARY:
 FORCE:
 
 platform: $(FLOW_BUILD)/platform.done
@@ -69,6 +76,15 @@ tile-place: $(FLOW_BUILD)/sxt_tile/place.done
 tile-abstract: $(FLOW_BUILD)/sxt_tile/abstract.done
 top-synth: $(FLOW_BUILD)/sxt_top/synth.done
 top-place: $(FLOW_BUILD)/sxt_top/place.done
+tile-cts: $(FLOW_BUILD)/sxt_tile/cts.done
+tile-grt: $(FLOW_BUILD)/sxt_tile/grt.done
+tile-route: $(FLOW_BUILD)/sxt_tile/route.done
+tile-final: $(FLOW_BUILD)/sxt_tile/final.done
+top-cts: $(FLOW_BUILD)/sxt_top/cts.done
+top-grt: $(FLOW_BUILD)/sxt_top/grt.done
+top-route: $(FLOW_BUILD)/sxt_top/route.done
+top-final: $(FLOW_BUILD)/sxt_top/final.done
+top-abstract: $(FLOW_BUILD)/sxt_top/abstract.done
 
 # platform copy
 $(FLOW_BUILD)/platform.inputs: FORCE
@@ -120,18 +136,61 @@ $(FLOW_BUILD)/%/place.done: $(FLOW_BUILD)/%/place.inputs
 	$(if $(filter sxt_top,$*),$(call layout_picture,$*,$*_placed_west,1600,0 0 400 180))
 	cp $< $@
 
-# the tile's abstract is written from its placed database, one corner per
-# session, from the placed SDC without its set_driving_cell.
-$(FLOW_BUILD)/sxt_tile/abstract.inputs: $(FLOW_BUILD)/sxt_tile/place.done FORCE
-	@{ $(call hash_files,$(FLOW_BUILD)/sxt_tile/place.done $(FLOW_MK_DIR)/scripts/tile_abstract.tcl \
-	     $(FLOW_BUILD)/sxt_tile/results/3_place.odb); } > $@.$$$$; \
+# clock tree, global route, detailed route and the final database with its
+# GDS. Each stage starts from the database that the one before saved, and is
+# redone when the stamp of that stage or its own settings and hooks change.
+level_sdc = $(if $(filter sxt_tile,$(1)),$(TILE_SDC),$(TOP_SDC))
+stage_hooks = $(sort $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,$(2))))
+
+$(FLOW_BUILD)/%/cts.inputs: $(FLOW_BUILD)/%/place.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/$*/clock.mk $(call stage_hooks,$*,cts_*.tcl)); } > $@.$$$$; \
 	$(update_stamp)
 
-$(FLOW_BUILD)/sxt_tile/abstract.done: $(FLOW_BUILD)/sxt_tile/abstract.inputs
-	rm -rf $(FLOW_BUILD)/sxt_tile/abstract
-	for corner in slow fast; do \
-	  $(call orfs,sxt_tile,$(TILE_SDC)) run CORNERS=$$corner \
-	    RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+$(FLOW_BUILD)/%/cts.done: $(FLOW_BUILD)/%/cts.inputs
+	$(call orfs,$*,$(call level_sdc,$*)) clean_cts
+	$(call orfs,$*,$(call level_sdc,$*)) do-cts
+	cp $< $@
+
+$(FLOW_BUILD)/%/grt.inputs: $(FLOW_BUILD)/%/cts.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/$*/routing.mk $(call stage_hooks,$*,route_*.tcl)); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/grt.inputs
+	$(call orfs,$*,$(call level_sdc,$*)) clean_route
+	$(call orfs,$*,$(call level_sdc,$*)) do-5_1_grt
+	$(call layout_stage_picture,$*,5_1_grt,$*_grt,800,)
+	cp $< $@
+
+$(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/grt.done FORCE
+	@cp $< $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.inputs
+	$(call orfs,$*,$(call level_sdc,$*)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/route.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/$*/finish.mk $(call stage_hooks,$*,final_*.tcl)); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/final.inputs
+	$(call orfs,$*,$(call level_sdc,$*)) do-finish
+	$(call orfs,$*,$(call level_sdc,$*)) do-gds
+	$(call layout_stage_picture,$*,6_final,$*_final,800,)
+	cp $< $@
+
+# the views of either level are written from its final database, one corner
+# per session, from the final SDC without its set_driving_cell. The tile's
+# are read by the top's flow.
+$(FLOW_BUILD)/%/abstract.inputs: $(FLOW_BUILD)/%/final.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/abstract_views.tcl); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/%/abstract.done: $(FLOW_BUILD)/%/abstract.inputs
+	rm -rf $(FLOW_BUILD)/$*/abstract
+	for corner in slow typical fast; do \
+	  $(call orfs,$*,$(call level_sdc,$*)) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    || exit 1; \
 	done
-	{ cat $<; cd $(FLOW_BUILD)/sxt_tile/abstract && sha256sum *; } > $@
+	{ cat $<; cd $(FLOW_BUILD)/$*/abstract && sha256sum *; } > $@

@@ -1,6 +1,6 @@
-# run once for each corner, in its own session: with both corners loaded the
-# fast view takes the slow clock-to-output. Write_timing_model also counts
-# the clock port's driving cell into every arc, so the placed SDC is read
+# run once for each corner, in its own session: with several corners loaded
+# the fast view takes the slow clock-to-output. Write_timing_model also counts
+# the clock port's driving cell into every arc, so the final SDC is read
 # without set_driving_cell.
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -11,10 +11,10 @@ if { [llength $corner] != 1 } {
 set abstract_dir [file dirname $::env(RESULTS_DIR)]/abstract
 file mkdir $abstract_dir
 
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set sdc [open $abstract_dir/sxt_tile_abstract.sdc w]
+set sdc [open $abstract_dir/$::env(DESIGN_NAME)_abstract.sdc w]
 foreach line [split $text \n] {
   if { ![string match "set_driving_cell*" [string trim $line]] } {
     puts $sdc $line
@@ -22,10 +22,13 @@ foreach line [split $text \n] {
 }
 close $sdc
 
-load_design 3_place.odb ../abstract/sxt_tile_abstract.sdc
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+load_design 6_final.odb ../abstract/$::env(DESIGN_NAME)_abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_parasitic_annotation
 
-write_timing_model -scene $corner -library_name sxt_tile_$corner -cell_name sxt_tile \
-  $abstract_dir/sxt_tile_$corner.lib
-write_abstract_lef -bloat_occupied_layers $abstract_dir/sxt_tile.lef
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$::env(DESIGN_NAME).lef
+}

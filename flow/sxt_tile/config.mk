@@ -68,3 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, routing and finishing, one file each, so that a change there
+# redoes only its own stage and the ones after it
+include $(PROJECT_ROOT)/flow/sxt_tile/clock.mk
+include $(PROJECT_ROOT)/flow/sxt_tile/routing.mk
+include $(PROJECT_ROOT)/flow/sxt_tile/finish.mk

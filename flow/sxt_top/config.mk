@@ -25,7 +25,8 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/sxt_tile.lef $(PLATFORM_DIR)/lef/asap7sc7
 export ADDITIONAL_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                        $(PROJECT_ROOT)/build/flow/sxt_tile/results/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_slow.lib \
                         $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_fast.lib \
@@ -60,7 +61,6 @@ export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 
 # scan
 # the reset synchronizers have asynchronous resets and stay plain. The first
@@ -77,3 +77,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and finishing, one file each, so that a change there
+# redoes only its own stage and the ones after it
+include $(PROJECT_ROOT)/flow/sxt_top/clock.mk
+include $(PROJECT_ROOT)/flow/sxt_top/routing.mk
+include $(PROJECT_ROOT)/flow/sxt_top/finish.mk

@@ -1,0 +1,7 @@
+# the platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+
+# typical corner, read only for the top's timing views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_typical.lib \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
