@@ -34,6 +34,7 @@ CI_STEPS := \
   ci-vt-share-bad \
   ci-tile-place \
   ci-floorplan \
+  ci-scan-tile \
   ci-tile-early \
   ci-top-synth \
   ci-top-early \
@@ -121,7 +122,7 @@ views: tile-abstract top-abstract
 # check passes.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 OWN_CHECKS := \
-  own-scan-tile own-scan-top \
+  own-scan-tile own-scan-top own-scan-bad \
   own-reset-tile own-reset-top \
   own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast \
   own-clock-tree-tile own-clock-tree-top \
@@ -145,6 +146,38 @@ signoff-tile:
 signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/sxt_top.toml
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/sxt_top/report.json
+
+# scan shift simulation through every chain
+TILE_FINAL_V ?= $(TILE_RESULTS)/6_final.v
+TOP_FINAL_V ?= $(TOP_RESULTS)/6_final.v
+TILE_PLACED_V := $(BUILD)/scan/tile_placed.v
+
+own-scan-tile:
+	scripts/check_scan_shift.sh sxt_tile $(TILE_FINAL_V)
+
+own-scan-top:
+	scripts/check_scan_shift.sh sxt_top $(TOP_FINAL_V) $(TILE_FINAL_V)
+
+$(TILE_PLACED_V): $(TILE_PLACED)
+	@mkdir -p $(@D)
+	echo 'read_db $(TILE_PLACED); write_verilog -remove_cells {} $@' > $(BUILD)/scan/write_placed.tcl
+	openroad -no_init -no_splash -exit $(BUILD)/scan/write_placed.tcl
+
+# in CI, on the placed tile, with one broken chain that must fail
+ci-scan-tile: $(TILE_PLACED_V)
+	scripts/check_scan_shift.sh sxt_tile $(TILE_PLACED_V)
+	@if scripts/check_scan_shift.sh --patch tests/cases/scan_cut_si.sed sxt_tile $(TILE_PLACED_V) > $(BUILD)/scan/scan_cut_si.log 2>&1; then \
+	  echo "check_scan_shift passed tests/cases/scan_cut_si.sed"; exit 1; fi
+	@grep -Eq '^chain [0-9]+ clk_core FAIL ' $(BUILD)/scan/scan_cut_si.log
+	@echo "check_scan_shift rejected tests/cases/scan_cut_si.sed as expected"
+
+own-scan-bad: $(TILE_PLACED_V)
+	@for case in scan_cut_si scan_extra_inverter scan_extra_stage; do \
+	  if scripts/check_scan_shift.sh --patch tests/cases/$$case.sed sxt_tile $(TILE_PLACED_V) > $(BUILD)/scan/$$case.log 2>&1; then \
+	    echo "check_scan_shift passed tests/cases/$$case.sed"; exit 1; fi; \
+	  grep -Eq '^chain [0-9]+ clk_core FAIL ' $(BUILD)/scan/$$case.log; \
+	  echo "check_scan_shift rejected tests/cases/$$case.sed as expected"; \
+	done
 
 # own checks on the final netlists and databases
 own-reset-tile:

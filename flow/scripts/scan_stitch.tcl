@@ -123,8 +123,16 @@ proc ::scan_link { block driver load name } {
     return
   }
   if { $old != "NULL" } {
+    set old_name [$old getName]
+    set had_port [llength [$old getBTerms]]
     $load disconnect
     ::scan_remove_dead_driver $old
+    # a net that loses its port but keeps other pins would still carry the
+    # port's name, and write_verilog would join it to the port again
+    set kept [$block findNet $old_name]
+    if { $kept != "NULL" && $had_port && [llength [$kept getBTerms]] == 0 } {
+      $kept rename ${name}_was_port
+    }
   }
   $load connect $net
 }
