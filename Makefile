@@ -126,7 +126,7 @@ OWN_CHECKS := \
   own-reset-tile own-reset-top \
   own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast \
   own-clock-tree-tile own-clock-tree-top \
-  own-floorplan own-vt-share own-stall own-stall-bad own-latency own-withdrawn-shape
+  own-floorplan own-floorplan-bad own-vt-share own-stall own-stall-bad own-latency own-withdrawn-shape
 
 .PHONY: signoff-tile signoff-top $(OWN_CHECKS)
 
@@ -216,6 +216,14 @@ ci-reset-x:
 	scripts/check_reset_x.sh top
 
 # bad inputs of the own checks
+own-floorplan-bad:
+	@mkdir -p $(BUILD)/checks
+	GOOD_ODB=$(TILE_PLACED) BAD_ODB=$(BUILD)/checks/tile_bad.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl
+	@if ./$(FLOORPLAN_CHECK) $(BUILD)/checks/tile_bad.odb > $(BUILD)/checks/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a broken tile"; exit 1; fi
+	@grep -q '^FAIL every macro in R0' $(BUILD)/checks/floorplan_bad.log
+	@echo "check_floorplan rejected the broken tile as expected"
+
 ci-reset-x-bad:
 	@mkdir -p $(BUILD)/ci
 	@if RESET_X_BUILD=$(BUILD)/ci/reset_x_bad scripts/check_reset_x.sh tile tests/cases/reset_x_bad_tile.v > $(BUILD)/ci/reset_x_bad.log 2>&1; then \

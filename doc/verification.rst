@@ -239,42 +239,73 @@ comparison is made, R12 stays open.
 Project scripts
 ---------------
 
-These cover what sign-off does not measure.
+These cover what sign-off does not measure. Each prints one verdict line and
+exits non-zero on a failure or when it cannot run, and each has a bad input
+that it must reject.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 54 16
+   :widths: 30 50 20
 
    * - Check
      - What it checks
-     - Status
+     - Bad input
    * - ``scripts/check_latency.sh``
      - builds and runs the extension unit bench; fails on any latency or
        field mismatch, or if the bench cannot run
-     - not run
+     - the bench's own mismatch test
    * - ``scripts/check_withdrawn_shape.sh``
      - no netlist of either level contains ``fakeram_256x128``; a missing
        netlist fails
-     - not run
-   * - floorplan and scan targets
-     - placed design and flow settings against the plan: 54% tile
+     - ``tests/cases/withdrawn_shape_bad.v``
+   * - ``scripts/check_floorplan.tcl``
+     - placed or final tile and flow settings against the plan: 54% tile
        utilization, keep-outs, pin sides, macro orientation R0, routing
        layers, scan chains
-     - not run
-   * - scan shift simulation
-     - shifts a pattern through every chain of the final netlist in mode
-       ``shift`` and checks each chain's length and output
-     - not run
-   * - four-state reset simulation
-     - Icarus on the netlist: no control output is unknown after reset
-     - not run
-   * - flat timing
-     - both levels linked with their parasitics and timed together, in
-       every mode and corner
-     - not run
-   * - Vt mix
-     - SLVT cells at most 28% of the cells at each level
-     - not run
+     - ``tests/cases/floorplan_bad.tcl`` (a pin on the north edge, an SRAM
+       mirrored, a scan link cut)
+   * - ``scripts/check_scan_shift.sh``
+     - shifts random bits through every chain of a level's netlist
+       (Verilator, cells from their Liberty functions, the clock gate's own
+       model) with the other clock stopped; each chain must show its
+       expected length and inversion, and every scan flop must be on a
+       chain. The expected split is derived from the count of scan flops as
+       the stitch deals them
+     - ``tests/cases/scan_cut_si.sed``, ``scan_extra_inverter.sed``,
+       ``scan_extra_stage.sed``
+   * - ``scripts/check_reset_x.sh``
+     - four-state simulation in Icarus of a level's elaborated RTL or of a
+       netlist: after each reset, alone and together, ``in_ready`` and
+       ``out_valid`` (top) and ``stall_req``, ``cfg_ack`` and ``rec_valid``
+       (tile) are never unknown, and the level leaves reset
+     - ``tests/cases/reset_x_bad_tile.v``
+   * - ``scripts/check_stall_bound.sh``
+     - runs every top bench run in a wrapper that measures, for every tile
+       FIFO high-water mark, the core cycles until the broadcast holds;
+       fails above seven
+     - ``tests/cases/stall_bound_late.args``
+   * - ``scripts/check_vt_share.tcl``
+     - SLVT share of the logic cells (tie cells counted, taps and fillers
+       not) of the tile, of the top's own cells and of the block
+     - ``tests/cases/vt_share_bad.v``
+   * - ``scripts/flat_timing.sh``
+     - both final netlists linked, each tile's SPEF read by instance path,
+       timed at SS and FF in both modes
+     - a missing SPEF
+   * - ``scripts/clock_tree_report.sh``
+     - insertion delay and skew of every clock over all registers and SRAMs
+       of a level, the tiles' included at the top, and the skew between the
+       top's west and east port registers
+     - a missing SPEF
+
+Icarus cannot read parts of the RTL (packed-array indexing in
+``sxt_element_group``, selects indexed by genvars in ``sxt_tile``), so the
+RTL form of the reset check simulates Yosys's elaboration of the sources,
+written out as Verilog without assertions. Enables and resets are then
+multiplexers, and unknowns spread as in gates. The scan check runs in
+Verilator, which has two states and no delays, so it proves the chains'
+connections and not their shift timing, which the sign-off ``shift`` mode
+times.
 
 Where each runs
 ---------------
