@@ -254,6 +254,32 @@ setup checks from these two ports and keep the hold checks, but only when no
 mode is read ahead of them. Both sign-off modes hold the two ports by case
 analysis, so sign-off never sees this exception.
 
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is built by the flow's tree builder, which gives the 128
+clock gates a tree of their own and the ungated registers another, and
+balances the two. The SRAM clock pins are taken off the clock net before the
+tree is built, because the builder would otherwise balance them as macros on
+a third tree. After the tree each SRAM clock pin gets a buffer of its own,
+a copy of the nearest leaf buffer of the register tree on that buffer's
+input net, placed beside the pin. An SRAM clock pin loads 25 fF, as much as
+fifty flip-flops, and hung directly on a leaf it delayed that leaf's
+registers by up to 170 ps. The SDC is then read again with the tree built,
+so that the port budgets count from the registers' mean arrival, and setup
+and hold are repaired together at the slow and fast corners with 10 ps of
+hold margin. The HB delay cells, which the platform bars, are freed for that
+repair, because the SRAM inputs need 50 ps of hold at every corner.
+
+At the top, the tree builder balances each tile's ``clk_core`` pin against
+the top's own core registers with the insertion delay that the tile's
+Liberty view gives, so the spine delivers the clock to each tile earlier by
+the tile's own tree. ``clk_fabric`` has one tree over the ingress registers
+at the west end and the egress registers at the east end. Insertion delay
+and skew of both levels are reported by ``scripts/clock_tree_report.sh`` over
+all registers, the tiles' included, since sign-off counts the registers of
+one level only.
+
 Reset
 -----
 

@@ -210,12 +210,21 @@ if { [llength $tiles] == 0 } {
   set chains [::scan_interleave $core_flops $core_chains]
 }
 for { set k 0 } { $k < $core_chains } { incr k } {
+  # the tiles join the chain where it passes them, so every hop is local
   set items {}
-  foreach tile $tiles {
-    lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
-  }
+  set next 0
   foreach flop [lindex $chains $k] {
+    lassign [::scan_center $flop] x y
+    while { $next < [llength $tiles] && $x >= [[[lindex $tiles $next] getBBox] xMin] } {
+      set tile [lindex $tiles $next]
+      lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
+      incr next
+    }
     lappend items [::scan_flop_item $flop]
+  }
+  for { } { $next < [llength $tiles] } { incr next } {
+    set tile [lindex $tiles $next]
+    lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
   }
   ::scan_stitch_chain $block scan_chain_$k \
     [::scan_port $block "scan_in\[$k\]"] $items [::scan_port $block "scan_out\[$k\]"]

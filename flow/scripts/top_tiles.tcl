@@ -35,10 +35,37 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   incr index
 }
 
+# each tile's record chain stage and stall register in the spine under it,
+# so that the long run to the west end starts from a top register
+set index 0
+foreach entry [lsort -dictionary -index 0 $tiles] {
+  set box [[lindex $entry 1] getBBox]
+  ::place_guide spine_$index [list [expr {[$box xMin] / double($dbu)}] $core_south \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    [list "g_tile\\\[$index\\\]." "u_stall/spine_stall\\\[$index\\\]"]
+  incr index
+}
+
+# the broadcast's mid-strip stage and the two configuration stages, each at
+# the middle of the stretch that it serves
+proc ::spine_guide { name tiles first last prefixes } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set west [[[lindex $tiles $first 1] getBBox] xMin]
+  set east [[[lindex $tiles $last 1] getBBox] xMax]
+  set centre [expr {($west + $east) / 2.0 / $dbu}]
+  set south [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+  set north [expr {[[[lindex $tiles 0 1] getBBox] yMin] / double($dbu)}]
+  ::place_guide $name [list [expr {$centre - 40}] $south [expr {$centre + 40}] $north] $prefixes
+}
+set ordered [lsort -dictionary -index 0 $tiles]
+::spine_guide spine_mid $ordered 0 7 {u_bcast_valid/ u_bcast_symbol/ u_ack_mid/ u_pass_end_mid/}
+::spine_guide spine_cfg_west $ordered 0 3 {u_cfg_west_valid/ u_cfg_west_bus/}
+::spine_guide spine_cfg_east $ordered 4 7 {u_cfg_east_valid/ u_cfg_east_bus/}
+
 # ingress and egress ends
 set core_east [expr {[$core xMax] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 ::place_guide ingress [list $core_west $core_south [expr {$core_west + $::env(TOP_WEST_END)}] $core_north] \
-  {u_ingress_port/ u_ingress_fifo/ u_ingress_reset/ u_core_reset/ u_decode/ u_source/ u_stall/}
+  {u_ingress_port/ u_ingress_fifo/ u_ingress_reset/ u_core_reset/ u_decode/ u_source/ u_stall/stall}
 ::place_guide egress [list [expr {$core_east - $::env(TOP_EAST_END)}] $core_south $core_east $core_north] \
   {u_egress_fifo/ u_egress_pack/ u_egress_reset/}

@@ -1,0 +1,141 @@
+# tap delays of the top's clock trunks
+# Each tile's registers see clk_core one tile insertion delay after its pin,
+# which the tile's slow view gives as its minimum and maximum clock tree
+# path. The top's registers under each tile are moved to the same time by
+# delay cells ahead of their tap, and the end stretches follow their nearest
+# tile. clk_fabric's west and east taps are brought to the same time, so that
+# the ingress and egress port registers meet the port-skew rule.
+
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc ::tile_insertion_ps {} {
+  set view [open $::env(TILE_VIEWS)/sxt_tile_slow.lib]
+  set text [read $view]
+  close $view
+  set paths {}
+  foreach kind {min max} {
+    if { ![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
+      utl::error FLW 984 "no ${kind}_clock_tree_path in the tile's slow view"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+# slow-corner arrival of a rising clock at a pin, in ps
+proc ::pin_arrival_ps { pin clock } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $times $clock slow] } {
+    return ""
+  }
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+# mean arrival at the register clock pins below a net, through buffers and
+# clock gates
+proc ::mean_below_ps { net clock } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set current [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] || [string match ICG* $master] } {
+        set output [$inst getFirstOutput]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      } elseif { [[$inst getMaster] isSequential] } {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set times {}
+  foreach pin $pins {
+    set time [::pin_arrival_ps $pin $clock]
+    if { $time ne "" } {
+      lappend times $time
+    }
+  }
+  if { ![llength $times] } {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# one delay cell ahead of a tap buffer
+proc ::delay_tap { tap_name index } {
+  set block [ord::get_db_block]
+  set tap [$block findInst $tap_name]
+  set input [$tap findITerm A]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] ${tap_name}_delay_$index]
+  $cell setLocation {*}[$tap getLocation]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  set delayed [odb::dbNet_create $block ${tap_name}_delay_${index}_net]
+  $delayed setSigType CLOCK
+  [$cell findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+}
+
+# delays a tap until the mean below it reaches the target, within half a cell
+proc ::balance_tap { clock tap_name target } {
+  set block [ord::get_db_block]
+  set tap_net [[[$block findInst $tap_name] getFirstOutput] getNet]
+  set added 0
+  while { $added < 40 } {
+    estimate_parasitics -placement
+    set mean [::mean_below_ps $tap_net $clock]
+    if { $mean eq "" || $mean >= $target - 20 } {
+      break
+    }
+    ::delay_tap $tap_name $added
+    incr added
+  }
+  utl::info FLW 985 "$tap_name: $added delay cells, mean [format %.0f $mean] ps against [format %.0f $target] ps"
+}
+
+global_connect
+estimate_parasitics -placement
+set insertion [::tile_insertion_ps]
+set targets {}
+foreach entry $::trunk_tile_pins {
+  lassign $entry stretch iterm
+  set pin [get_pins "[[$iterm getInst] getName]/clk_core"]
+  dict set targets $stretch [expr {[::pin_arrival_ps $pin clk_core] + $insertion}]
+}
+set first [lindex [lsort -integer [dict keys $targets]] 0]
+set last [lindex [lsort -integer [dict keys $targets]] end]
+
+foreach entry $::trunk_taps {
+  lassign $entry clock stretch tap_net
+  if { $clock ne "clk_core" } {
+    continue
+  }
+  set nearest [expr {$stretch < $first ? $first : ($stretch > $last ? $last : $stretch)}]
+  ::balance_tap clk_core [string range $tap_net 0 end-4] [dict get $targets $nearest]
+}
+
+set fabric {}
+foreach entry $::trunk_taps {
+  lassign $entry clock stretch tap_net
+  if { $clock eq "clk_fabric" } {
+    lappend fabric [list [::mean_below_ps [$block findNet $tap_net] clk_fabric] [string range $tap_net 0 end-4]]
+  }
+}
+set latest [lindex [lsort -real -index 0 $fabric] end 0]
+foreach entry $fabric {
+  ::balance_tap clk_fabric [lindex $entry 1] $latest
+}
+
+source $::env(FLOW_SCRIPTS)/cts_repair.tcl
