@@ -271,11 +271,22 @@ and hold are repaired together at the slow and fast corners with 10 ps of
 hold margin. The HB delay cells, which the platform bars, are freed for that
 repair, because the SRAM inputs need 50 ps of hold at every corner.
 
-At the top, the tree builder balances each tile's ``clk_core`` pin against
-the top's own core registers with the insertion delay that the tile's
-Liberty view gives, so the spine delivers the clock to each tile earlier by
-the tile's own tree. ``clk_fabric`` has one tree over the ingress registers
-at the west end and the egress registers at the east end. Insertion delay
+At the top, each clock has a tree of the project's own along the spine. It
+runs from the west pin to the centre of its taps and then halves the taps at
+each level, with a repeater every 120 um, down to one tap for each stretch
+of the strip: the west end, the spine under each tile and the east end. The
+tree builder then builds a tree below each tap only. Each tile's
+``clk_core`` pin has a buffer of its own on its stretch's branch, and delay
+cells ahead of each tap bring the top's registers to the tile pin's arrival
+plus the tile's mean tree delay from its slow view, so that the top's
+registers beside a tile are clocked with the tile's own. ``clk_fabric`` has
+taps at the two ends only, and the earlier one is delayed to the later, so
+that the ingress and egress port registers are clocked together. A chain of
+trunk buffers with a tap per stretch was tried first and put each stretch
+about 95 ps after its western neighbour, which every westward path lost per
+stretch crossed.
+
+Insertion delay
 and skew of both levels are reported by ``scripts/clock_tree_report.sh`` over
 all registers, the tiles' included, since sign-off counts the registers of
 one level only.
