@@ -225,10 +225,14 @@ check [expr {$outside == 0}] "every macro inside the core ($outside outside)"
 check [expr {$turned == 0}] "every macro in R0 ($turned turned)"
 
 if { $level == "sxt_tile" } {
-  # utilization: cells, taps and macros over the core
+  # utilization: cells, taps and macros over the core. Fillers and filler
+  # decaps of a routed tile fill the rest of the rows and are left out.
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if { [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]] } {
+      continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
