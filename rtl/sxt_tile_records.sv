@@ -98,9 +98,13 @@ module sxt_tile_records
   assign held_position = (DBPOS_BITS'(held_word) << 3) + (DBPOS_BITS'(held_word) << 2)
     + DBPOS_BITS'(held_slot);
 
+  // the record kind is constant, so it is driven without a register, which
+  // would hold an unknown value until the first record
+  assign rec_data[63:62] = RECORD_SEGMENT;
+
   always_ff @(posedge clk) begin
     if (move) begin
-      rec_data <= {RECORD_SEGMENT, tile_id, held_qstart, held_length, held_score, held_position};
+      rec_data[61:0] <= {tile_id, held_qstart, held_length, held_score, held_position};
     end
   end
 

@@ -43,3 +43,8 @@ reason = "Scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "The tile has no reset synchronizer or test multiplexer, so test_mode reaches nothing; the port is kept so that every tile has the interface's pin list."
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[62]", "rec_data[63]"]
+reason = "The record kind field is the constant 01 of a segment record, as the interface's record word gives it."
