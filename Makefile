@@ -8,6 +8,7 @@ BUILD := build
 comma := ,
 TILE_RESULTS ?= $(BUILD)/flow/sxt_tile/results
 TOP_RESULTS ?= $(BUILD)/flow/sxt_top/results
+TILE_FINAL ?= $(BUILD)/flow/sxt_tile/eco/results
 TILE_PLACED ?= $(TILE_RESULTS)/3_place.odb
 TOP_SYNTH ?= $(TOP_RESULTS)/1_2_yosys.v
 TILE_VIEWS ?= $(BUILD)/flow/sxt_tile/abstract
@@ -103,7 +104,8 @@ VIEWS := $(BUILD)/views
 
 views: tile-abstract top-abstract
 	@for level in sxt_tile sxt_top; do \
-	  results=$(BUILD)/flow/$$level/results; abstract=$(BUILD)/flow/$$level/abstract; out=$(VIEWS)/$$level; \
+	  results=$$(if [ $$level = sxt_tile ]; then echo $(TILE_FINAL); else echo $(TOP_RESULTS); fi); \
+	  abstract=$(BUILD)/flow/$$level/abstract; out=$(VIEWS)/$$level; \
 	  rm -rf $$out; mkdir -p $$out; \
 	  cp $$results/6_final.gds $$out/$$level.gds; \
 	  cp $$results/6_final.v $$out/$$level.v; \
@@ -124,7 +126,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 OWN_CHECKS := \
   own-scan-tile own-scan-top own-scan-bad \
   own-reset-tile own-reset-top \
-  own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast \
+  own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast own-flat-bad \
   own-clock-tree-tile own-clock-tree-top \
   own-floorplan own-floorplan-bad own-vt-share own-stall own-stall-bad own-latency own-withdrawn-shape
 
@@ -148,7 +150,7 @@ signoff-top:
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/sxt_top/report.json
 
 # scan shift simulation through every chain
-TILE_FINAL_V ?= $(TILE_RESULTS)/6_final.v
+TILE_FINAL_V ?= $(TILE_FINAL)/6_final.v
 TOP_FINAL_V ?= $(TOP_RESULTS)/6_final.v
 TILE_PLACED_V := $(BUILD)/scan/tile_placed.v
 
@@ -179,17 +181,33 @@ own-scan-bad: $(TILE_PLACED_V)
 	  echo "check_scan_shift rejected tests/cases/$$case.sed as expected"; \
 	done
 
+# flat timing of the whole block, and the clock trees over all registers
+own-flat-%:
+	scripts/flat_timing.sh $(subst -, ,$*)
+
+own-clock-tree-%:
+	scripts/clock_tree_report.sh $* slow
+	scripts/clock_tree_report.sh $* fast
+
+own-flat-bad:
+	@mkdir -p $(BUILD)/flat
+	@if FLAT_TILE_SPEF=tests/cases/flat_tile_wrong_path.spef FLAT_OUT=$(BUILD)/flat/bad_path \
+	  scripts/flat_timing.sh func slow > $(BUILD)/flat/bad_path.log 2>&1; then \
+	  echo "flat_timing passed a tile SPEF for the wrong instance path"; exit 1; fi
+	@grep -q '^FAIL SPEF tests/cases/flat_tile_wrong_path.spef at g_tile\[0\].u_tile' $(BUILD)/flat/bad_path.log
+	@echo "flat_timing rejected tests/cases/flat_tile_wrong_path.spef as expected"
+
 # own checks on the final netlists and databases
 own-reset-tile:
 	scripts/check_reset_x.sh tile
-	scripts/check_reset_x.sh tile $(TILE_RESULTS)/6_final.v
+	scripts/check_reset_x.sh tile $(TILE_FINAL_V)
 
 own-reset-top:
 	scripts/check_reset_x.sh top
-	scripts/check_reset_x.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	scripts/check_reset_x.sh top $(TOP_FINAL_V) $(TILE_FINAL_V)
 
 own-vt-share:
-	scripts/check_vt_share.tcl $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	scripts/check_vt_share.tcl $(TILE_FINAL)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
 own-stall:
 	scripts/check_stall_bound.sh
@@ -205,10 +223,10 @@ own-latency:
 	scripts/check_latency.sh
 
 own-withdrawn-shape:
-	scripts/check_withdrawn_shape.sh $(TILE_RESULTS) $(TOP_RESULTS)
+	scripts/check_withdrawn_shape.sh $(TILE_RESULTS) $(TILE_FINAL) $(TOP_RESULTS)
 
 own-floorplan:
-	./$(FLOORPLAN_CHECK) $(TILE_RESULTS)/6_final.odb
+	./$(FLOORPLAN_CHECK) $(TILE_FINAL)/6_final.odb
 
 # four-state reset simulation of the RTL of both levels
 ci-reset-x:
@@ -243,5 +261,6 @@ model:
 	python3 model/make_cases.py
 
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/flow $(BUILD)/platform $(BUILD)/signoff $(BUILD)/verif $(BUILD)/constraints
+	rm -rf $(BUILD)/ci $(BUILD)/flow $(BUILD)/platform $(BUILD)/signoff $(BUILD)/verif $(BUILD)/constraints \
+	  $(BUILD)/flat $(BUILD)/scan $(BUILD)/checks $(BUILD)/views $(BUILD)/signoff-logs
 

@@ -179,17 +179,45 @@ $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/final.inputs
 	$(call layout_stage_picture,$*,6_final,$*_final,800,)
 	cp $< $@
 
+# ECO round on the routed tile: slews, setup and hold repaired with the
+# parasitics of its own wires, and only the touched nets routed again. Its
+# database goes through the flow's final report and GDS steps in a results
+# folder of its own, which the views and sign-off read.
+TILE_ECO := $(FLOW_BUILD)/sxt_tile/eco
+tile-eco: $(FLOW_BUILD)/sxt_tile/eco.done
+.PHONY: tile-eco
+
+$(FLOW_BUILD)/sxt_tile/eco.inputs: $(FLOW_BUILD)/sxt_tile/final.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/eco_repair.tcl); } > $@.$$$$; \
+	$(update_stamp)
+
+$(FLOW_BUILD)/sxt_tile/eco.done: $(FLOW_BUILD)/sxt_tile/eco.inputs
+	rm -rf $(TILE_ECO)
+	mkdir -p $(TILE_ECO)/results $(TILE_ECO)/logs $(TILE_ECO)/reports
+	$(call orfs,sxt_tile,$(TILE_SDC)) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(TILE_ECO)/results ECO_ROUTE_ITERATIONS=10
+	$(call orfs,sxt_tile,$(TILE_SDC)) RESULTS_DIR=$(TILE_ECO)/results LOG_DIR=$(TILE_ECO)/logs \
+	  REPORTS_DIR=$(TILE_ECO)/reports do-6_report do-gds
+	cp $< $@
+
+# the folder of each level's last database
+level_final = $(if $(filter sxt_tile,$(1)),$(TILE_ECO)/results,$(FLOW_BUILD)/$(1)/results)
+level_final_done = $(if $(filter sxt_tile,$(1)),$(FLOW_BUILD)/sxt_tile/eco.done,$(FLOW_BUILD)/$(1)/final.done)
+
 # the views of either level are written from its final database, one corner
 # per session, from the final SDC without its set_driving_cell. The tile's
 # are read by the top's flow.
-$(FLOW_BUILD)/%/abstract.inputs: $(FLOW_BUILD)/%/final.done FORCE
-	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/abstract_views.tcl); } > $@.$$$$; \
+$(FLOW_BUILD)/sxt_tile/abstract.inputs: $(FLOW_BUILD)/sxt_tile/eco.done
+$(FLOW_BUILD)/sxt_top/abstract.inputs: $(FLOW_BUILD)/sxt_top/final.done
+$(FLOW_BUILD)/%/abstract.inputs: FORCE
+	@{ cat $(call level_final_done,$*); $(call hash_files,$(FLOW_MK_DIR)/scripts/abstract_views.tcl); } > $@.$$$$; \
 	$(update_stamp)
 
 $(FLOW_BUILD)/%/abstract.done: $(FLOW_BUILD)/%/abstract.inputs
 	rm -rf $(FLOW_BUILD)/$*/abstract
 	for corner in slow typical fast; do \
-	  $(call orfs,$*,$(call level_sdc,$*)) run CORNERS=$$corner \
+	  $(call orfs,$*,$(call level_sdc,$*)) run CORNERS=$$corner RESULTS_DIR=$(call level_final,$*) \
+	    ABSTRACT_DIR=$(FLOW_BUILD)/$*/abstract \
 	    RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    || exit 1; \
 	done

@@ -3,11 +3,13 @@ design = "designs/sxt_tile.json"
 
 [vars]
 results = "build/flow/sxt_tile/results"
+final = "build/flow/sxt_tile/eco/results"
 
+# the routed tile after its ECO round
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

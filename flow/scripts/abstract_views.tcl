@@ -8,13 +8,13 @@ set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 941 "the abstract needs exactly one corner, got '$corner'"
 }
-set abstract_dir [file dirname $::env(RESULTS_DIR)]/abstract
+set abstract_dir $::env(ABSTRACT_DIR)
 file mkdir $abstract_dir
 
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set sdc [open $abstract_dir/$::env(DESIGN_NAME)_abstract.sdc w]
+set sdc [open $::env(RESULTS_DIR)/abstract_input.sdc w]
 foreach line [split $text \n] {
   if { ![string match "set_driving_cell*" [string trim $line]] } {
     puts $sdc $line
@@ -22,7 +22,7 @@ foreach line [split $text \n] {
 }
 close $sdc
 
-load_design 6_final.odb ../abstract/$::env(DESIGN_NAME)_abstract.sdc
+load_design 6_final.odb abstract_input.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_parasitic_annotation

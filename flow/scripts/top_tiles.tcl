@@ -46,8 +46,10 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   incr index
 }
 
-# the broadcast's mid-strip stage and the two configuration stages, each at
-# the middle of the stretch that it serves
+# the broadcast's mid-strip stage at the middle of the strip. Guided the same
+# way, the two configuration stages drew 2,600 repair buffers onto their
+# 76-bit buses and left the spine too full to legalize, so they are placed
+# freely.
 proc ::spine_guide { name tiles first last prefixes } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set west [[[lindex $tiles $first 1] getBBox] xMin]
@@ -59,8 +61,6 @@ proc ::spine_guide { name tiles first last prefixes } {
 }
 set ordered [lsort -dictionary -index 0 $tiles]
 ::spine_guide spine_mid $ordered 0 7 {u_bcast_valid/ u_bcast_symbol/ u_ack_mid/ u_pass_end_mid/}
-::spine_guide spine_cfg_west $ordered 0 3 {u_cfg_west_valid/ u_cfg_west_bus/}
-::spine_guide spine_cfg_east $ordered 4 7 {u_cfg_east_valid/ u_cfg_east_bus/}
 
 # ingress and egress ends
 set core_east [expr {[$core xMax] / double($dbu)}]

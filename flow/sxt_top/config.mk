@@ -25,8 +25,7 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/sxt_tile.lef $(PLATFORM_DIR)/lef/asap7sc7
 export ADDITIONAL_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-                        $(PROJECT_ROOT)/build/flow/sxt_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_slow.lib \
                         $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_fast.lib \

@@ -1,0 +1,65 @@
+# timing and slew repair on the routed database
+# The final database is repaired with the parasitics extracted from its own
+# wires: slews and loads first, then setup and hold at both corners. Moved
+# and new cells are placed legally, the wires of every net that touches one
+# are removed, and only those nets are routed again, globally and then in
+# detail. The result is the next stage's fill database, so the flow's final
+# report and GDS steps run on it unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set eco_results $::env(ECO_RESULTS_DIR)
+file mkdir $eco_results
+
+# parasitics of the routed wires, one extraction for both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# nets of new, moved or resized cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 986 "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $eco_results/6_1_fill.odb
+write_sdc $eco_results/6_1_fill.sdc
