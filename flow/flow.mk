@@ -182,7 +182,9 @@ $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/final.inputs
 # ECO round on the routed tile: slews, setup and hold repaired with the
 # parasitics of its own wires, and only the touched nets routed again. Its
 # database goes through the flow's final report and GDS steps in a results
-# folder of its own, which the views and sign-off read.
+# folder of its own. The round is not yet part of the build: its first run
+# rerouted 921 nets and had not converged after one pass of the detailed
+# router, so the views and sign-off read the tile's final database.
 TILE_ECO := $(FLOW_BUILD)/sxt_tile/eco
 tile-eco: $(FLOW_BUILD)/sxt_tile/eco.done
 .PHONY: tile-eco
@@ -201,16 +203,13 @@ $(FLOW_BUILD)/sxt_tile/eco.done: $(FLOW_BUILD)/sxt_tile/eco.inputs
 	cp $< $@
 
 # the folder of each level's last database
-level_final = $(if $(filter sxt_tile,$(1)),$(TILE_ECO)/results,$(FLOW_BUILD)/$(1)/results)
-level_final_done = $(if $(filter sxt_tile,$(1)),$(FLOW_BUILD)/sxt_tile/eco.done,$(FLOW_BUILD)/$(1)/final.done)
+level_final = $(FLOW_BUILD)/$(1)/results
 
 # the views of either level are written from its final database, one corner
 # per session, from the final SDC without its set_driving_cell. The tile's
 # are read by the top's flow.
-$(FLOW_BUILD)/sxt_tile/abstract.inputs: $(FLOW_BUILD)/sxt_tile/eco.done
-$(FLOW_BUILD)/sxt_top/abstract.inputs: $(FLOW_BUILD)/sxt_top/final.done
-$(FLOW_BUILD)/%/abstract.inputs: FORCE
-	@{ cat $(call level_final_done,$*); $(call hash_files,$(FLOW_MK_DIR)/scripts/abstract_views.tcl); } > $@.$$$$; \
+$(FLOW_BUILD)/%/abstract.inputs: $(FLOW_BUILD)/%/final.done FORCE
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/abstract_views.tcl); } > $@.$$$$; \
 	$(update_stamp)
 
 $(FLOW_BUILD)/%/abstract.done: $(FLOW_BUILD)/%/abstract.inputs

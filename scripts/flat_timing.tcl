@@ -87,8 +87,8 @@ if {![llength $libraries]} {
 }
 
 # inputs
-set tile_netlist [setting FLAT_TILE_NETLIST build/flow/sxt_tile/eco/results/6_final.v]
-set tile_spef [setting FLAT_TILE_SPEF build/flow/sxt_tile/eco/results/6_final.spef]
+set tile_netlist [setting FLAT_TILE_NETLIST build/flow/sxt_tile/results/6_final.v]
+set tile_spef [setting FLAT_TILE_SPEF build/flow/sxt_tile/results/6_final.spef]
 set top_netlist [setting FLAT_TOP_NETLIST build/flow/sxt_top/results/6_final.v]
 set top_spef [setting FLAT_TOP_SPEF build/flow/sxt_top/results/6_final.spef]
 set prefix [dict get {sxt_top sxt_top sxt_tile sxt_tile} $level]

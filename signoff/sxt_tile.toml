@@ -3,9 +3,8 @@ design = "designs/sxt_tile.json"
 
 [vars]
 results = "build/flow/sxt_tile/results"
-final = "build/flow/sxt_tile/eco/results"
+final = "build/flow/sxt_tile/results"
 
-# the routed tile after its ECO round
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$final/6_final.odb"

@@ -68,4 +68,4 @@ set core_north [expr {[$core yMax] / double($dbu)}]
 ::place_guide ingress [list $core_west $core_south [expr {$core_west + $::env(TOP_WEST_END)}] $core_north] \
   {u_ingress_port/ u_ingress_fifo/ u_ingress_reset/ u_core_reset/ u_decode/ u_source/ u_stall/stall}
 ::place_guide egress [list [expr {$core_east - $::env(TOP_EAST_END)}] $core_south $core_east $core_north] \
-  {u_egress_fifo/ u_egress_pack/ u_egress_reset/}
+  {u_egress_fifo/ u_pack/ u_egress_reset/}

@@ -6,5 +6,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_typical.lib \
                            $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
-# the tiles' layout, from the tile's ECO round
-export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/flow/sxt_tile/eco/results/6_final.gds
+# the tiles' layout
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/flow/sxt_tile/results/6_final.gds
