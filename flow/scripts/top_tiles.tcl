@@ -35,21 +35,20 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   incr index
 }
 
-# each tile's record chain stage and stall register in the spine under it,
-# so that the long run to the west end starts from a top register
+# each tile's record chain stage in the spine under it
 set index 0
 foreach entry [lsort -dictionary -index 0 $tiles] {
   set box [[lindex $entry 1] getBBox]
   ::place_guide spine_$index [list [expr {[$box xMin] / double($dbu)}] $core_south \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    [list "g_tile\\\[$index\\\]." "u_stall/spine_stall\\\[$index\\\]"]
+    [list "g_tile\\\[$index\\\]."]
   incr index
 }
 
-# the broadcast's mid-strip stage at the middle of the strip. Guided the same
-# way, the two configuration stages drew 2,600 repair buffers onto their
-# 76-bit buses and left the spine too full to legalize, so they are placed
-# freely.
+# the broadcast's and the stall's mid-strip stages at the middle of the strip,
+# which halves each run along it. Under their tiles, the stall registers of
+# the east tiles missed the west collector by up to 378 ps. The two
+# configuration stages are placed freely.
 proc ::spine_guide { name tiles first last prefixes } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set west [[[lindex $tiles $first 1] getBBox] xMin]
@@ -60,7 +59,7 @@ proc ::spine_guide { name tiles first last prefixes } {
   ::place_guide $name [list [expr {$centre - 40}] $south [expr {$centre + 40}] $north] $prefixes
 }
 set ordered [lsort -dictionary -index 0 $tiles]
-::spine_guide spine_mid $ordered 0 7 {u_bcast_valid/ u_bcast_symbol/ u_ack_mid/ u_pass_end_mid/}
+::spine_guide spine_mid $ordered 0 7 {u_bcast_valid/ u_bcast_symbol/ u_stall/spine_stall u_ack_mid/ u_pass_end_mid/}
 
 # ingress and egress ends
 set core_east [expr {[$core xMax] / double($dbu)}]
