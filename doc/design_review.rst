@@ -26,7 +26,8 @@ before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
        bank 1 and the window, all R0 with pins facing the channel. The tile
        grows to about 145 x 164 um and the strip to 180 um.
      - Tile floorplan run: legal macro placement, every SRAM pin reached at
-       global routing without overflow.
+       global routing without overflow (run r08: no overflow; r10: four M4
+       spacing markers where bank 1's lowest pin meets bank 0 in each stack).
    * - R2
      - The array shifts only when a residue arrives, so the last
        ``ELEMENTS``-1 residues before a packet or a pass end never reach the
@@ -75,7 +76,8 @@ before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off shift
        mode sets it. Shift hold is reported before routing.
      - Shift-mode hold at FF in the placed and routed runs; sign-off in mode
-       ``shift``.
+       ``shift`` (run r10: shift hold -4.8 ps at FF on 3 SRAM inputs, the same
+       paths as in ``func``).
    * - R7
      - A record chain that alternates at every stage gives tile 7 half of the
        egress and tiles 0 and 1 one part in 128, so under load the block runs
@@ -90,7 +92,9 @@ before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
      - medium
      - The tile is about 145 x 164 um, sized from the cell estimate with taps
        and hold buffers. Its width is set from the synthesized netlist's area.
-     - Floorplan check script on the placed tile; sign-off placement figure.
+     - Floorplan check script on the placed tile; sign-off placement figure
+       (placed 52.2%, r07; routed 55.2% after 4,179 hold buffers, r10, over
+       the target and listed as open).
    * - R9
      - VDD and VSS bumps alternating on one 50 um grid space each rail's pads
        100 um apart in a row, and the top's drop roughly doubles to about

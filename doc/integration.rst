@@ -180,7 +180,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view below from the flow's results of each level
-under ``build/flow/``. The SDC views are the committed constraints in
+under ``build/flow/`` and copies them to ``build/views/LEVEL/`` with a
+manifest of their checksums. The SDC views are the flow's final SDC and the
+committed constraints in
 ``constraints/``. For each level a mode file (``sxt_tile_func.sdc``,
 ``sxt_tile_shift.sdc`` and the top's alike) is read ahead of the level's own
 file (``sxt_tile.sdc``, ``sxt_top.sdc``).
@@ -211,8 +213,8 @@ is not applied in any view, and the chip's constraints need none like it.
      - yes
      - yes, tiles as instances
    * - SPEF
-     - each corner
-     - each corner
+     - one, from the kit's single extraction corner
+     - one, from the kit's single extraction corner
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
