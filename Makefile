@@ -182,12 +182,26 @@ own-scan-bad: $(TILE_PLACED_V)
 	done
 
 # flat timing of the whole block, and the clock trees over all registers
-own-flat-%:
-	scripts/flat_timing.sh $(subst -, ,$*)
+# explicit rules, since make looks for no pattern rule for a phony target
+own-flat-func-slow:
+	scripts/flat_timing.sh func slow
 
-own-clock-tree-%:
-	scripts/clock_tree_report.sh $* slow
-	scripts/clock_tree_report.sh $* fast
+own-flat-func-fast:
+	scripts/flat_timing.sh func fast
+
+own-flat-shift-slow:
+	scripts/flat_timing.sh shift slow
+
+own-flat-shift-fast:
+	scripts/flat_timing.sh shift fast
+
+own-clock-tree-tile:
+	scripts/clock_tree_report.sh tile slow
+	scripts/clock_tree_report.sh tile fast
+
+own-clock-tree-top:
+	scripts/clock_tree_report.sh top slow
+	scripts/clock_tree_report.sh top fast
 
 own-flat-bad:
 	@mkdir -p $(BUILD)/flat

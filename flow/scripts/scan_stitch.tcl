@@ -210,21 +210,16 @@ if { [llength $tiles] == 0 } {
   set chains [::scan_interleave $core_flops $core_chains]
 }
 for { set k 0 } { $k < $core_chains } { incr k } {
-  # the tiles join the chain where it passes them, so every hop is local
+  # the chain passes tiles 0 to 7 first and then the top's own flops, so
+  # that each tile's scan_in stays on the previous tile's scan_out as in the
+  # RTL, and equivalence holds at the tiles' pins. The hop from tile 7 back
+  # to the west end's first flop is timed only in the 10 ns shift mode.
   set items {}
-  set next 0
-  foreach flop [lindex $chains $k] {
-    lassign [::scan_center $flop] x y
-    while { $next < [llength $tiles] && $x >= [[[lindex $tiles $next] getBBox] xMin] } {
-      set tile [lindex $tiles $next]
-      lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
-      incr next
-    }
-    lappend items [::scan_flop_item $flop]
-  }
-  for { } { $next < [llength $tiles] } { incr next } {
-    set tile [lindex $tiles $next]
+  foreach tile $tiles {
     lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
+  }
+  foreach flop [lindex $chains $k] {
+    lappend items [::scan_flop_item $flop]
   }
   ::scan_stitch_chain $block scan_chain_$k \
     [::scan_port $block "scan_in\[$k\]"] $items [::scan_port $block "scan_out\[$k\]"]
