@@ -2,9 +2,9 @@ Runs
 ====
 
 One line a run that decided something. Timing is setup at the slow corner
-and hold at the fast corner, both before the clock tree, with the flow's
-estimated parasitics. Routing has not been run yet, so overflow and DRC
-counts are not available.
+and hold at the fast corner. Up to r07 it is before the clock tree, with the
+flow's estimated parasitics; r08 and r09 give the flow's own figures after
+its repair; r10 and r11 are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,64 @@ counts are not available.
      - not run
      - 152.9 x 164.2 um, 52.2%
 
+   * - r08
+     - 0a56958
+     - tile
+     - clock tree and global route
+     - +0.04 (global route)
+     - 0
+     - +10.0 (flow margin)
+     - 0
+     - not run
+     - 152.9 x 164.2 um
+   * - r09
+     - 0a56958
+     - top, trial
+     - clock tree, three tree structures
+     - -285, -903, -299
+     -
+     - -402, +8, +7
+     - not run
+     - not run
+     - 1,324.4 x 180 um
+   * - r10
+     - 0a56958, sign-off on 1acaa16
+     - tile
+     - routed, GDS, sign-off in both modes
+     - -20.4
+     - -232
+     - -4.8
+     - 0
+     - 4 router markers, DRC clean
+     - 55.2% utilization, 6,603 um2 of cells
+   * - r11
+     - b61386a
+     - top
+     - routed, GDS, sign-off in both modes
+     - -308.7 core, +15.5 fabric
+     - -432.5
+     - -19.8
+     - 0
+     - R11_DRC
+     - 1,324.4 x 180 um
+   * - r12
+     - 3aa51f1
+     - tile
+     - ECO round, stopped in detailed routing
+     - +1.2 (before routing)
+     -
+     - +8.2 (before routing)
+     -
+     - 2,898 router markers after the first pass
+     -
+
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
-``r05_placement_192.rst``, ``r06_top_test_mode.rst``.
+``r05_placement_192.rst``, ``r06_top_test_mode.rst``,
+``r08_tile_clock_tree.rst``, ``r09_top_clock_trees.rst``,
+``r10_tile_routed.rst``, ``r11_top_routed.rst``, ``r12_tile_eco.rst``.
+Sign-off's recorded figures are in ``signoff.csv``, and the routed tile's
+picture in ``sxt_tile_final.png``.
 
 Function runs on commit 1b29100 (``signoff run --only
 lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):
