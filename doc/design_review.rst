@@ -104,7 +104,8 @@ before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
        with feed points on the straps under every pad. The split of 1.0% and
        2.0% stands.
      - Top sign-off IR with sources at the pads; drop of each level in the
-       run table.
+       run table (run r10: tile 0.63%; r11: the top's run could not place its
+       feed points on the straps, so the top's drop is not yet measured).
    * - R10
      - Held for the plan as written. A pass ends while ``out_ready`` is low
        and a tile-0 record is still in the chain. The next pass starts, and

@@ -150,7 +150,7 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - -432.5
      - -19.8
      - 0
-     - R11_DRC
+     - DRC clean; IR not run (sources off the straps)
      - 1,324.4 x 180 um
    * - r12
      - 3aa51f1

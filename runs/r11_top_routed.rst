@@ -69,8 +69,17 @@ Sign-off
        between tiles. The stitch keeps the tiles consecutive again.
    * - gatesim
      - every run fails at time 0 on a tile's RTL assertion
-   * - ir, drc, levels
-     - TOP_IR_DRC
+   * - drc
+     - pass; 188,342 markers in 18 rules that stock blocks break too
+   * - ir
+     - could not run: the feed points at the bump pad centres lie on no
+       wire of their rail, so the M8 and M9 straps of the top's grid do not
+       sit under the pad grid that ``scripts/bump_sources.py`` assumes
+   * - levels
+     - fails, since the tile's own run is not a pass
+   * - power
+     - 668.7 mW, each tile counted at the 82.35 mW of its own run, which
+       includes its 12 x 1.5 mW of SRAMs (review R12)
 
 The worst setup path runs from tile 7's stall register, which the guide had
 put under tile 7, to the collector at the west end, 1.2 mm in one cycle. The

@@ -11,3 +11,17 @@ sxt_tile,setup_slack_ns,-0.020368
 sxt_tile,synth_cells,42221
 sxt_tile,timed_endpoints,31270
 sxt_tile,wire_length_um,372044
+sxt_top,bench_residues_per_kcycle,1000
+sxt_top,cell_area_um2,2795.2
+sxt_top,core_area_um2,234910
+sxt_top,die_area_um2,238393
+sxt_top,excepted_endpoints,802
+sxt_top,exceptions,7
+sxt_top,hold_slack_ns,-0.019815
+sxt_top,max_delays_ns,10.943
+sxt_top,period_ns,0.943
+sxt_top,power_mw,668.682
+sxt_top,setup_slack_ns,-0.308652
+sxt_top,synth_cells,16378
+sxt_top,timed_endpoints,15821
+sxt_top,wire_length_um,318399

@@ -37,9 +37,9 @@ that touches them is an estimate.
 | Channels between tiles at most 12 um | 8.06 to 8.11 um | r05 |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | held by sign-off's routing check and the floorplan check | r10, r11 |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (910 or 911 flops), 9 at the top; shift simulation passes on both final netlists (61,801 scan flops at the top) | r10, r11 |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.63%; top TOP_IR with the bump pads as sources | r10, r11 |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.63%; top not measured: the feed points at the bump pad centres lie on no strap of the top's grid | r10, r11 |
 | About 222,000 cells, 26,000 a tile | 354,267 synthesized cells (tile 42,221) at `ELEMENTS` = 192, 59% over | r03, r10 |
-| Sign-off (`signoff run`, every check, both levels) | tile: 4 checks fail (slack, electrical, clocks, routing); top TOP_VERDICT | r10, r11 |
+| Sign-off (`signoff run`, every check, both levels) | tile: 4 checks fail (slack, electrical, clocks, routing); top: 9 checks fail (slack, electrical, clocks, crossings since fixed, equiv, rtl, gatesim, ir, levels), DRC and LVS pass | r10, r11 |
 
 The design is not signed off. Every miss stands in `signoff/pending` with
 its figure and cause.
