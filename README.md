@@ -95,6 +95,9 @@ RTL freeze is declared with the RTL of commit 1acaa16. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 Both levels have been taken to GDS and through `signoff run` in both modes.
+The stages of this pass were run one by one; `make signoff` and `make views`
+have not yet been run end to end, and the top's timing views have not been
+written.
 The tile's layout was synthesized from the RTL before the last change, which
 drives the constant record kind without a register; sign-off's `rtl` and
 `equiv` checks prove the routed tile equal to the frozen RTL. Open:
