@@ -34,6 +34,11 @@ module sxt_tile
   logic                      reset_n;
   logic [2:0]                tile_number;
 
+  logic [GROUPS-1:0]         reset_n_elements;
+  logic [GROUPS-1:0]         reset_n_group;
+  logic [UNITS-1:0]          reset_n_unit;
+  logic                      reset_n_tree;
+
   // input and array control
   logic                      head_valid;
   logic [1:0]                head_kind;
@@ -60,6 +65,8 @@ module sxt_tile
   logic [CODE_BITS-1:0]      db_code;
   logic [WORD_BITS-1:0]      db_word;
   logic [SLOT_BITS-1:0]      db_slot;
+  logic [GROUPS-1:0][7:0]    newest_group;
+  logic [7:0]                newest_tree;
 
   // configuration
   logic [QUERY_BEATS-1:0]    query_write;
@@ -123,6 +130,36 @@ module sxt_tile
   always_ff @(posedge clk_core) begin
     reset_n <= rst_n;
     tile_number <= tile_id;
+  end
+
+  // Each element group, merge loop with its seed fifo, extension unit and
+  // the merge tree takes the reset and the newest word from a copy of its
+  // own. One register each, repair buffered them as chains across the tile
+  // and missed setup by up to 51.7 ps (run r15). A copy has the same input
+  // as the register it copies and holds the same value, and keep stops
+  // synthesis from merging the copies.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      reset_n_elements[g] <= rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      reset_n_group[g] <= rst_n;
+    end
+  end
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      reset_n_unit[u] <= rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    reset_n_tree <= rst_n;
   end
 
   assign scan_out = '0;
@@ -215,6 +252,14 @@ module sxt_tile
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (shift) begin
+      newest_group <= {GROUPS{position_word[7:0]}};
+      newest_tree <= position_word[7:0];
+    end
+  end
+
   // configuration
   sxt_tile_config u_config (
     .clk(clk_core),
@@ -259,7 +304,7 @@ module sxt_tile
 
     sxt_element_group u_elements (
       .clk(clk_core),
-      .rst_n(reset_n),
+      .rst_n(reset_n_elements[g]),
       .scan_en(scan_en),
       .shift(shift),
       .shift_in(g == GROUPS - 1 ? head_code : group_shift_out[(g + 1) % GROUPS]),
@@ -275,14 +320,14 @@ module sxt_tile
 
     sxt_group_merge u_merge (
       .clk(clk_core),
-      .rst_n(reset_n),
+      .rst_n(reset_n_group[g]),
       .scan_en(scan_en),
       .shifted(shifted),
       .capture(captured),
       .start(start),
       .tag_word(capture_word),
       .tag_slot(capture_slot),
-      .newest_word(db_word[7:0]),
+      .newest_word(newest_group[g]),
       .hold(group_hold[g]),
       .stall(group_stall[g]),
       .idle(group_idle[g]),
@@ -295,7 +340,7 @@ module sxt_tile
 
     sxt_seed_fifo u_seeds (
       .clk(clk_core),
-      .rst_n(reset_n),
+      .rst_n(reset_n_group[g]),
       .scan_en(scan_en),
       .push(seed_push),
       .push_index(seed_index),
@@ -307,7 +352,7 @@ module sxt_tile
       .seed_tag_word(leaf_tag_word[g]),
       .seed_tag_slot(leaf_tag_slot[g]),
       .seed_ready(leaf_ready[g]),
-      .newest_word(db_word[7:0]),
+      .newest_word(newest_group[g]),
       .stall(seed_stall[g]),
       .idle(seed_idle[g])
     );
@@ -318,7 +363,7 @@ module sxt_tile
 
   sxt_merge_tree u_tree (
     .clk(clk_core),
-    .rst_n(reset_n),
+    .rst_n(reset_n_tree),
     .leaf_valid(leaf_valid),
     .leaf_qpos(leaf_qpos),
     .leaf_tag_word(leaf_tag_word),
@@ -329,7 +374,7 @@ module sxt_tile
     .seed_tag_word(tree_tag_word),
     .seed_tag_slot(tree_tag_slot),
     .seed_ready(tree_ready),
-    .newest_word(db_word[7:0]),
+    .newest_word(newest_tree),
     .old(tree_old),
     .idle(tree_idle)
   );
@@ -338,7 +383,7 @@ module sxt_tile
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     sxt_seed_position u_position (
       .clk(clk_core),
-      .rst_n(reset_n),
+      .rst_n(reset_n_unit[u]),
       .in_valid(tree_valid[u]),
       .in_qpos(tree_qpos[u]),
       .in_tag_word(tree_tag_word[u]),
@@ -356,7 +401,7 @@ module sxt_tile
 
     sxt_extend u_extend (
       .clk_core(clk_core),
-      .rst_n(reset_n),
+      .rst_n(reset_n_unit[u]),
       .scan_en(scan_en),
       .db_valid(db_valid),
       .db_code(db_code),
@@ -391,7 +436,7 @@ module sxt_tile
   sxt_age_guard #(
     .SOURCES(UNITS)
   ) u_unit_age (
-    .newest_word(db_word[7:0]),
+    .newest_word(newest_tree),
     .valid(unit_busy),
     .word(unit_left_word),
     .old(unit_old_now)
