@@ -210,15 +210,29 @@ if { [llength $tiles] == 0 } {
   set chains [::scan_interleave $core_flops $core_chains]
 }
 for { set k 0 } { $k < $core_chains } { incr k } {
-  # the chain passes tiles 0 to 7 first and then the top's own flops, so
+  # The chain passes tiles 0 to 7 first and then the top's own flops, so
   # that each tile's scan_in stays on the previous tile's scan_out as in the
-  # RTL, and equivalence holds at the tiles' pins. The hop from tile 7 back
-  # to the west end's first flop is timed only in the 10 ns shift mode.
+  # RTL, and equivalence holds at the tiles' pins. From tile 7 the chain runs
+  # west through every other flop and back east through the rest. A chain
+  # that began again at the west end missed setup by 278 ps (run r15),
+  # because the scan flop checks its scan input at the functional period too.
   set items {}
   foreach tile $tiles {
     lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
   }
-  foreach flop [lindex $chains $k] {
+  set flops [lindex $chains $k]
+  if { [llength $tiles] > 0 } {
+    set outward {}
+    set homeward {}
+    foreach { home out } $flops {
+      lappend homeward $home
+      if { $out ne "" } {
+        set outward [linsert $outward 0 $out]
+      }
+    }
+    set flops [concat $outward $homeward]
+  }
+  foreach flop $flops {
     lappend items [::scan_flop_item $flop]
   }
   ::scan_stitch_chain $block scan_chain_$k \
