@@ -48,18 +48,26 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
 # the broadcast's, the stall's and the egress ready level's mid-strip stages
 # at the middle of the strip, which halves each run along it. Under their
 # tiles, the stall registers of the east tiles missed the west collector by up
-# to 378 ps. The two configuration stages are placed freely.
-proc ::spine_guide { name tiles first last prefixes } {
+# to 378 ps. A stage is centred between the pins that it serves on its first
+# and last tile, since the broadcast pins lie at the tiles' east edge: centred
+# on the tiles, the stage missed tile 7 by 107 ps and met tile 0 (run r15).
+# Each half of the strip has a configuration stage of its own at its centre.
+# Placed freely, the east stage stood at x = 560 um and missed tile 7 by
+# 168 ps (run r15).
+proc ::spine_guide { name tiles first last pin prefixes } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set west [[[lindex $tiles $first 1] getBBox] xMin]
-  set east [[[lindex $tiles $last 1] getBBox] xMax]
+  set west [[[[lindex $tiles $first 1] findITerm $pin] getBBox] xMin]
+  set east [[[[lindex $tiles $last 1] findITerm $pin] getBBox] xMax]
   set centre [expr {($west + $east) / 2.0 / $dbu}]
   set south [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
   set north [expr {[[[lindex $tiles 0 1] getBBox] yMin] / double($dbu)}]
   ::place_guide $name [list [expr {$centre - 40}] $south [expr {$centre + 40}] $north] $prefixes
 }
 set ordered [lsort -dictionary -index 0 $tiles]
-::spine_guide spine_mid $ordered 0 7 {u_bcast_valid/ u_bcast_symbol/ u_stall/spine_stall u_ack_mid/ u_pass_end_mid/ u_egress_ready_mid/}
+::spine_guide spine_mid $ordered 0 7 bcast_valid \
+  {u_bcast_valid/ u_bcast_symbol/ u_stall/spine_stall u_ack_mid/ u_pass_end_mid/ u_egress_ready_mid/}
+::spine_guide config_west $ordered 0 3 cfg_valid {u_cfg_west_valid/ u_cfg_west_bus/}
+::spine_guide config_east $ordered 4 7 cfg_valid {u_cfg_east_valid/ u_cfg_east_bus/}
 
 # ingress and egress ends
 # the egress ready level is synchronized into clk_core beside its source and
