@@ -554,8 +554,9 @@ views are the routed layouts. The view check passed on both levels::
 
 Each Liberty corner is written in a session of its own, from constraints
 without a driving cell on the clock ports, so that the fast view does not
-carry the slow clock-to-output delay. The top's Liberty times the block's
-own paths only. Paths inside a tile are timed by the tile's Liberty, and a
+carry the slow clock-to-output delay. Every input pin of a view carries a
+maximum transition of 320 ps, the limit of the cells behind it, which the
+timing model leaves out. The top's Liberty times the block's own paths only. Paths inside a tile are timed by the tile's Liberty, and a
 flat timing run over both levels is one of the project's own checks.
 
 Each level file sets its port delays from the mean clock arrival at the port

@@ -235,8 +235,12 @@ at 10 ns (100 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop is
 scanned except the reset synchronizers and the first stage of each
 synchronizer. Each tile has eight core chains. At the top, core chain *k*
 runs from ``scan_in[k]`` on the west edge through chain *k* of tiles 0 to 7
-and a share of the top's core flops to ``scan_out[k]`` on the east edge. The
-fabric flops form chain 8, so no chain changes clock. A core chain holds about
+and a share of the top's core flops to ``scan_out[k]`` on the east edge.
+From tile 7 the chain runs west through every other one of its top flops and
+comes back east through the rest, because the scan flop checks its scan input
+at the functional period too, and a chain that began again at the west end
+crossed the strip in one hop. The fabric flops form chain 8, so no chain
+changes clock. A core chain holds about
 the flops of one tile and an eighth of the top's core flops. The lengths are
 taken from the stitched netlist.
 
@@ -278,8 +282,14 @@ of the strip: the west end, the spine under each tile and the east end. The
 tree builder then builds a tree below each tap only. Each tile's
 ``clk_core`` pin has a buffer of its own on its stretch's branch, and delay
 cells ahead of each tap bring the top's registers to the tile pin's arrival
-plus the tile's mean tree delay from its slow view, so that the top's
-registers beside a tile are clocked with the tile's own. ``clk_fabric`` has
+plus the mean clock arrival at the tile's registers, so that the top's
+registers beside a tile are clocked with the tile's own. The tile's abstract
+writes that mean beside its views at each corner, because the midpoint of
+the view's earliest and latest tree paths lies 71 ps ahead of it at SS, the
+SRAMs being clocked early. Before the taps, each tile's pin buffer is delayed
+by the smallest delay cells to the latest tile pin, since the trunk reached
+the east tiles first and the taps that follow each tile carried that skew to
+the top's registers. ``clk_fabric`` has
 taps at the two ends only, and the earlier one is delayed to the later, so
 that the ingress and egress port registers are clocked together. A chain of
 trunk buffers with a tap per stretch was tried first and put each stretch

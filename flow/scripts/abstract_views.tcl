@@ -29,8 +29,45 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_parasitic_annotation
 
+# mean clock arrival at the registers
+# The view gives the tree's earliest and latest paths only, whose midpoint
+# lay 71 ps ahead of the registers' mean at SS, since the SRAMs are clocked
+# early (run r15). The top's tree aims its registers at this figure.
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock==1"] {
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
+  incr count
+}
+if { $count == 0 } {
+  utl::error FLW 942 "no register clock pins for the mean clock arrival"
+}
+set insertion [open $abstract_dir/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $insertion [format "%.1f" [expr {$total / $count / 2}]]
+close $insertion
+
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
+
+# input transition limit
+# write_timing_model gives the pins no limit, so the top's repair left a
+# 640 um net to tile 7's configuration pins at a 1.7 ns transition (run r15).
+# Each input gets the 320 ps that the tile's own cells have.
+set view_name $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
+set view [open $view_name]
+set text [read $view]
+close $view
+set limited [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : 320;"]
+if { $limited eq $text } {
+  utl::error FLW 943 "no input pins in $view_name"
+}
+set view [open $view_name w]
+puts -nonewline $view $limited
+close $view
+
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$::env(DESIGN_NAME).lef
 }

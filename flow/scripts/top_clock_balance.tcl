@@ -1,7 +1,7 @@
 # tap delays of the top's clock trunks
 # Each tile's registers see clk_core one tile insertion delay after its pin,
-# which the tile's slow view gives as its minimum and maximum clock tree
-# path. The top's registers under each tile are moved to the same time by
+# which the tile's abstract gives as the mean clock arrival at its registers
+# at SS. The top's registers under each tile are moved to the same time by
 # delay cells ahead of their tap, and the end stretches follow their nearest
 # tile. clk_fabric's west and east taps are brought to the same time, so that
 # the ingress and egress port registers meet the port-skew rule.
@@ -11,17 +11,17 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 proc ::tile_insertion_ps {} {
-  set view [open $::env(TILE_VIEWS)/sxt_tile_slow.lib]
-  set text [read $view]
-  close $view
-  set paths {}
-  foreach kind {min max} {
-    if { ![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
-      utl::error FLW 984 "no ${kind}_clock_tree_path in the tile's slow view"
-    }
-    lappend paths $value
+  set name $::env(TILE_VIEWS)/sxt_tile_slow.insertion
+  if { ![file exists $name] } {
+    utl::error FLW 984 "no mean register clock arrival in $name"
   }
-  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+  set file [open $name]
+  set value [string trim [read $file]]
+  close $file
+  if { ![string is double -strict $value] } {
+    utl::error FLW 984 "unreadable mean register clock arrival '$value' in $name"
+  }
+  return $value
 }
 
 # slow-corner arrival of a rising clock at a pin, in ps
@@ -72,12 +72,12 @@ proc ::mean_below_ps { net clock } {
 }
 
 # one delay cell ahead of a tap buffer
-proc ::delay_tap { tap_name index } {
+proc ::delay_tap { tap_name index { master HB4xp67_ASAP7_75t_L } } {
   set block [ord::get_db_block]
   set tap [$block findInst $tap_name]
   set input [$tap findITerm A]
   set net [$input getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] ${tap_name}_delay_$index]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${tap_name}_delay_$index]
   $cell setLocation {*}[$tap getLocation]
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
@@ -152,8 +152,39 @@ foreach net [$block getNets] {
   }
 }
 
+# tile pins
+# The trunk reached the east tiles' pins up to 90 ps ahead of the west
+# tiles', and the taps that follow each tile carried that skew to the top's
+# registers. The east end's port registers then ran 78 ps ahead of the mean
+# (run r15). Each tile's pin buffer is delayed to the latest pin, by the
+# smallest delay cell, since one HB4xp67 overshot by up to 40 ps.
 global_connect
 estimate_parasitics -placement
+set pin_arrivals {}
+foreach entry $::trunk_tile_pins {
+  lassign $entry stretch iterm
+  set pin [get_pins "[[$iterm getInst] getName]/clk_core"]
+  lappend pin_arrivals [list [::pin_arrival_ps $pin clk_core] $iterm]
+}
+set latest [lindex [lsort -real -index 0 $pin_arrivals] end 0]
+foreach entry $pin_arrivals {
+  set iterm [lindex $entry 1]
+  set pin [get_pins "[[$iterm getInst] getName]/clk_core"]
+  set buffer ""
+  foreach load [[$iterm getNet] getITerms] {
+    if { [$load isOutputSignal] } {
+      set buffer [[$load getInst] getName]
+    }
+  }
+  set added 0
+  while { $buffer ne "" && $added < 12 && [::pin_arrival_ps $pin clk_core] < $latest - 8 } {
+    ::delay_tap $buffer $added HB1xp67_ASAP7_75t_L
+    incr added
+    estimate_parasitics -placement
+  }
+  utl::info FLW 986 "[[$iterm getInst] getName]: $added delay cells, pin at [format %.0f [::pin_arrival_ps $pin clk_core]] ps against [format %.0f $latest] ps"
+}
+
 set insertion [::tile_insertion_ps]
 set targets {}
 foreach entry $::trunk_tile_pins {
