@@ -4,9 +4,10 @@
 VDD pads of 16 um lie on a 50 um grid with centres at (25 + 50 i, 25 + 50 j)
 um from the die's lower-left corner, and VSS pads on the same grid offset by
 25 um in both axes. Every pad that lies wholly on the die is used. The top's
-grid (flow/scripts/top_pdn.tcl) runs a 22 um M9 strap of the pad's rail
-under each pad column, and the feed points are a grid of 3 x 3 points 6 um
-apart inside each pad, on that strap.
+grid (flow/scripts/top_pdn.tcl) runs seven 2 um M9 straps of the pad's rail
+at a 3 um pitch under each pad column, and the feed points are a grid of
+3 x 3 points 6 um apart inside each pad, on the middle strap and the straps
+6 um either side of it.
 
 The die comes from the flow's settings, and the [power] section of
 signoff/sxt_top.toml is rewritten in place.
