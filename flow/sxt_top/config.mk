@@ -74,6 +74,11 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_constant_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_unguide.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
+# timing repair keeps the repeaters of the spine's long runs. At global
+# route it removed the six on the 656 um configuration hop between the two
+# mid-strip stages, and left one inverter driving it at a 3.2 ns transition.
+export SKIP_BUFFER_REMOVAL = 1
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
