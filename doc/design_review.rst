@@ -8,7 +8,10 @@ cases through the plan as written, and each of them was confirmed to fail
 before its fix. Case R14 was found when ``ELEMENTS`` was moved from 256 to
 192. Cases R15 to R21 came from the same kind of review of the change that
 synchronizes the egress side's ready level at the east end and carries it
-west in core registers. Every fix is in the plan or in the interface chapter.
+west in core registers. Cases R22 to R27 came from a review of the changes
+made for run r17: the top's chains out and back after tile 7, the guided
+mid-strip and configuration stages, the clock balance on the tiles' mean
+register arrival, and repair that keeps the spine's repeaters. Every fix is in the plan or in the interface chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
 .. list-table::
@@ -279,6 +282,76 @@ The cases whose evidence is the routed top stay open until the release run.
        Placement with ideal clocks: egress crossing +831.7 ps against the
        bound at SS (not routed). Open until the release run.
 
+   * - R22
+     - The raw reset ports cross the strip to the east end's synchronizers
+       (x about 1,309 to 1,337 um): at 75 ps per 100 um that is 982 to
+       1,003 ps of buffered wire against the 943 ps bound.
+     - high
+     - Open. The bound stays. Synchronizing at the west end and carrying
+       the released level east in registers of each domain is the
+       structural fix, and it changes the reset sequence's edge counts, so
+       it needs a review of its own before the RTL changes.
+     - Sign-off on the routed top of r17: ``rst_fabric_n`` -121.5 ps setup
+       and -51.3 ps recovery, ``rst_core_n`` -21.1 ps at SS.
+   * - R23
+     - With the ``clk_fabric`` taps aligned to the east tap, about 1 ns
+       after the pin, ``in_ready`` and ``out_data`` miss their 500 ps and
+       625 ps budgets by 390 and 510 ps if the budgets count from the clock
+       pin.
+     - high
+     - No change. The level files set the port delays from the mean clock
+       arrival at the port registers (interface chapter), so the tree's
+       insertion is credited, and sign-off's port skew rule judges the
+       registers' spread about that mean.
+     - Sign-off on the routed top of r17: ingress and egress setup pass;
+       port skew fails on the egress read registers (77 ps early) and
+       output hold on 20 ``out_data`` outputs, both open.
+   * - R24
+     - The plan still placed the mid-strip stages at the strip's centre
+       (683 um, hop 640 um plus 40 um of guide, 593 ps against 566 ps) and
+       did not describe the two configuration stages or the repair setting.
+     - medium
+     - Fixed in the plan (Floorplan): stages centred between the end
+       tiles' pins at about 749 um (576 um hops, about 23 ps left for
+       skew), the configuration stages at the centre of each half, and
+       repair that keeps the repeaters.
+     - Sign-off on the routed top of r17: broadcast to tiles 7 and 0 at
+       -31.1 and -24.2 ps, open; the configuration bus meets.
+   * - R25
+     - If the top's flops were dealt to the chains by hierarchy, the first
+       hop after tile 7 could run about 1,150 um (1,240 ps against 915 ps
+       for the scan input's functional-period check).
+     - medium
+     - Stated in the plan (Scan): the top's flops are sorted by 10 um
+       column and dealt to the chains in turn, so each share spans the
+       strip.
+     - Stitch log of r17 (355 or 356 flops a chain) and a trace of chains
+       0 and 5 on a trial placement, monotonic by column out and back;
+       sign-off setup on the routed top of r17 shows no scan hop among the
+       misses.
+   * - R26
+     - Delay cells set at SS leave a residual at FF between stretches,
+       since wire delay scales less than cell delay (about 18 ps in a
+       worked case, over the 8 ps hold uncertainty).
+     - low
+     - Stated in the plan (Clocks): targets are set at SS and the residual
+       at FF is left to hold repair at both corners.
+     - Sign-off on the routed top of r17: hold between registers passes at
+       FF in both modes.
+   * - R27
+     - The east half's reset stage is not guided; from the west end's core
+       reset register to about 1,050 um it leaves 16 ps.
+     - low
+     - No guide added; the placed stage meets.
+     - Sign-off on the routed top of r17: no miss on ``u_reset_east_half``.
+
 The review of the egress ready change found no fault in the new hops of the
 ready level (about 515 ps in the 915 ps left after uncertainty), the Gray
 pointers, the FIFO depths, the skid FIFO's 8 + 7 of 16 entries or scan.
+
+The review of the r17 changes found no fault in the shift timing at
+100 MHz, the hops between interleaved top flops (at most about 330 um),
+chain 8's single crossing (about 1,151 ps against 1,250 ps), the tile to
+tile scan hops, the configuration bus's hops (at most about 505 ps) and
+its edge counts, the stall loop's four cycles, or the repeaters that repair
+now keeps.

@@ -239,9 +239,12 @@ and a share of the top's core flops to ``scan_out[k]`` on the east edge.
 From tile 7 the chain runs west through every other one of its top flops and
 comes back east through the rest, because the scan flop checks its scan input
 at the functional period too, and a chain that began again at the west end
-crossed the strip in one hop. The fabric flops form chain 8, so no chain
-changes clock. A core chain holds about
-the flops of one tile and an eighth of the top's core flops. The lengths are
+crossed the strip in one hop. The top's core flops are sorted by 10 um
+column from west to east and dealt to the eight chains in turn, so each
+chain's share spans the strip and no hop between top flops is longer than a
+few columns. The fabric flops form chain 8, so no chain changes clock. A
+core chain holds about the flops of one tile and an eighth of the top's
+core flops. The lengths are
 taken from the stitched netlist.
 
 Clock gates are placed in the RTL through ``sxt_clock_gate``: one per element
@@ -289,7 +292,9 @@ the view's earliest and latest tree paths lies 71 ps ahead of it at SS, the
 SRAMs being clocked early. Before the taps, each tile's pin buffer is delayed
 by the smallest delay cells to the latest tile pin, since the trunk reached
 the east tiles first and the taps that follow each tile carried that skew to
-the top's registers. ``clk_fabric`` has
+the top's registers. Delay cells and targets are set at SS, and the residual
+at FF between stretches is left to hold repair, which the flow runs at both
+corners. ``clk_fabric`` has
 taps at the two ends only, and the earlier one is delayed to the later, so
 that the ingress and egress port registers are clocked together. A chain of
 trunk buffers with a tap per stretch was tried first and put each stretch
@@ -575,17 +580,23 @@ nets. The 12 um spine gives 250 tracks on M4 (48 nm pitch) and
 187 on M6 (64 nm), so the signals take under half of the tracks and leave
 room for the pipeline registers, the record chain stages and the clock
 trunks. The broadcast and stall pipelines have one register stage at
-mid-strip, and so has the egress side's ready level on its way west. A
-placement guide holds these stages within 40 um of the strip's centre. The
+mid-strip, and so has the egress side's ready level on its way west. The
 stall stage has one register for each tile (``u_stall.spine_stall``). The
 broadcast and stall ports sit near the east end of each tile's south edge,
-at about 1,325 um in tile 7 and 173 um in tile 0, while the centre lies at
-about 683 um. The hops to tile 7 are therefore about 640 um and those to
-tile 0 about 510 um, up to 40 um more for a register placed off the centre.
-Each of them must fit the 566 ps (60% of the period) that the tile leaves
-outside its port registers. The configuration bus has two stages, the first
-for the west tiles and the second for the east tiles, and the reset pipeline
-has the fixed depth given under Reset.
+at about 1,325 um in tile 7 and 173 um in tile 0. A placement guide 80 um
+wide holds the mid-strip stages centred between those pins, at about
+749 um, so that the hops to tiles 0 and 7 are both about 576 um, up to
+40 um more for a register placed off the centre. Each of them must fit the
+566 ps (60% of the period) that the tile leaves outside its port registers,
+which leaves about 23 ps for clock skew between the mid-strip stretch and
+the end tiles at SS. The configuration bus has two stages, each guided to
+the centre of its half of the strip: the west stage (about 357 um) feeds
+tiles 0 to 3 and the east stage, and the east stage (about 1,015 um) feeds
+tiles 4 to 7.
+The hop between them is about 660 um. Timing repair keeps the repeaters of
+these runs, since removing them at global route left the hop between the
+two configuration stages on one inverter (-744 ps in a trial). The reset
+pipeline has the fixed depth given under Reset.
 
 Flow control
 ------------
@@ -819,7 +830,7 @@ Timing budgets
      - tile port register, mid-strip register, west collector, source: 4 of
        the 7 cycles allowed
    * - broadcast
-     - source, mid-strip register, tile port register: up to about 630 um
+     - source, mid-strip register, tile port register: up to about 620 um
        of spine in each hop
    * - profile read
      - SRAM clock to output 218 ps in its typical-only view, derated 10% to
