@@ -138,7 +138,7 @@ Floorplan). Every macro counts 1.5 mW in the IR analysis, so the rebank adds
 6 mW a tile and 48 mW to the block. The kit's abstract Liberty gives each of
 these shapes the same clock-pin energy (1.345 pJ an edge) and leakage
 (128.9 uW), so the Liberty power of a unit's profile also doubles while both
-banks are clocked. In run r15 the eight banks of a tile drew 23.91 mW from
+banks are clocked. In run r17 the eight banks of a tile drew 23.91 mW from
 their Liberty views and the four window SRAMs 23.32 mW, at the typical
 corner under the sustained workload. These power figures rest on
 typical-only abstract views and are estimates.
@@ -174,7 +174,7 @@ one, fails the check too.
        and passes only if the check rejects it
      - CI
 
-On the synthesized and final netlists of both levels of run r15, and the
+On the synthesized and final netlists of both levels of run r17, and the
 ECO round's copies of the final netlists (``own-withdrawn-shape``)::
 
     check_withdrawn_shape: 8 netlists checked, none contains fakeram_256x128
@@ -197,12 +197,12 @@ and every record field against the reference model, cycle for cycle.
 model's (``model/make_cases.py --check``), then builds and runs the bench,
 and fails unless the bench prints its pass line. It runs in CI
 (``ci-latency``) and in ``make signoff`` (``own-latency``), and takes well
-under a minute. The figures below are those of ``own-latency`` in run r15.
+under a minute. The figures below are those of ``own-latency`` in run r17.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class (run r15)
+   * - Class (run r17)
      - Seeds
      - Records
      - Errors
@@ -243,7 +243,7 @@ under a minute. The figures below are those of ``own-latency`` in run r15.
      - 77
      - 0
 
-The last line of the run (r15)::
+The last line of the run (r17)::
 
     LATENCY PASS 1681 seeds
 
@@ -257,35 +257,36 @@ covered by the read path below.
 Read path after placement and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read cycle's slack comes from the timing of the routed tile of run r15
+The read cycle's slack comes from the timing of the routed tile of run r17
 with extracted parasitics. Sign-off reports the worst path to each endpoint,
-and every score register's worst path starts at the window SRAM, so the
-bank setup figures come from a path report on sign-off's database and SS
+and every score register's worst path starts at the window SRAM, so the bank
+setup figures come from a path report on sign-off's database and SS
 parasitics of the same run, under the tile's constraints. That report gives
 the window path's slack exactly as sign-off does, and the hold figure is
-sign-off's own. The tile's worst setup path (-51.7 ps) lies on the reset
-register's fanout, and not in the read cycle. Every figure in this table
-rests on the SRAMs' typical-only views, derated 10%, and is an estimate.
+sign-off's own. The tile's worst setup path (-21.4 ps) is the load enable of
+the newest-word register copies, decoded from ``u_input/head_valid``, and
+not in the read cycle. Every figure in this table rests on the SRAMs'
+typical-only views, derated 10%, and is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Budget (plan)
-     - Run r15
+     - Run r17
    * - bank clock to score register, setup at SS
      - 240 ps of clock to output, about 675 ps for the wire and the selects
-     - +483.1 ps, ``u_bank_high`` of unit 3 to ``step_score[3]``, with
-       239.8 ps of clock to output and 221.1 ps to the register
-       (``u_bank_low`` +489.0 ps)
+     - +450.5 ps, ``u_bank_low`` of unit 1 to ``step_score[2]``, with
+       239.8 ps of clock to output and 263.4 ps to the register
+       (``u_bank_high`` +480.6 ps)
    * - window clock to score register, setup at SS
      - as above
-     - +106.6 ps, ``u_window`` of unit 1 to ``step_score[1]``, with 239.8 ps
-       of clock to output and 593.8 ps to the register
+     - +95.6 ps, ``u_window`` of unit 1 to ``step_score[1]``, with 239.8 ps
+       of clock to output and 600.9 ps to the register
    * - configuration write data to bank inputs, hold at FF
      - 0 ps, repaired with 10 ps of margin
-     - +20.4 ps, ``u_config/write_data[51]`` to ``wd_in[51]`` of unit 2's
-       ``u_bank_high``, the worst of the 480 timed write-data inputs (bits
+     - +49.3 ps, ``u_config/write_data[47]`` to ``wd_in[47]`` of unit 0's
+       ``u_bank_low``, the worst of the 480 timed write-data inputs (bits
        63 to 60 are constant)
 
 The bank paths are short because the banks' outputs are the data inputs of
