@@ -8,7 +8,7 @@ placements of the hardened tile ``sxt_tile`` and the top logic. Every block
 is the same macro with the same views, so the figures below hold for each of
 the eight.
 
-The figures come from the release build, run r15, for both levels, and
+The figures come from the release build, run r17, for both levels, and
 every table names its run. The design is not signed off, and the open items
 are listed at the end of this chapter. The ports, their protocol and the
 reset sequence are specified in the interface chapter, and the sizes and
@@ -25,23 +25,23 @@ Outline and pins
      - Run
    * - die
      - 1,352.052 x 180.000 um (243,369 um2)
-     - r15
+     - r17
    * - core
      - 1,349.892 x 177.660 um, 1.08 um margin
-     - r15
+     - r17
    * - outline limit locked at RTL freeze
      - at most 244,000 um2 and 180 um high
      -
    * - signal routing
      - M2 to M7
-     - r15
+     - r17
    * - power routing
      - M1 to M9, pins on M9
-     - r15
+     - r17
    * - macros
      - eight ``sxt_tile`` of 156.384 x 164.160 um (25,672 um2), R0, west to
        east
-     - r15
+     - r17
 
 The block uses every routing layer up to M7 for signals over its whole
 area, and M8 and M9 for its power grid, so no chip signal may be routed
@@ -52,7 +52,7 @@ south to north.
 .. list-table::
    :header-rows: 1
 
-   * - Edge (run r15)
+   * - Edge (run r17)
      - Pins, south to north
      - Pin centres, y (um)
      - Count
@@ -92,11 +92,12 @@ south to north.
 The pins of each edge are spread evenly between 2 um from either corner, so
 their positions move with the die height only. The supply pins are the M9
 straps of the top's grid, which run north to south over the full core
-height (1.07 to 178.75 um). In run r15 there are 27 VDD straps and 26 VSS
-straps, each 22 um wide and centred under a pad column of its own rail, VDD
-at 25 + 50 *i* um and VSS at 50 + 50 *i* um (Bumps and IR drop). Sign-off's
-DRC flags each of these straps against the 2 um maximum width of M9, so
-their shape is still open (Open items).
+height (1.07 to 178.75 um). Every strap is 2 um wide, and under each pad
+column of the bump map (Bumps and IR drop) the grid runs seven straps of
+the pad's rail at a 3 um pitch, centred on the column. In run r17 there are
+189 VDD straps, seven under each of 27 columns, and 186 VSS straps, seven
+under each of 26 columns and four under the column at the east edge
+(x = 1,350 um), whose pads do not lie wholly on the strip.
 
 Clocks
 ------
@@ -140,46 +141,47 @@ top's own registers.
 .. list-table::
    :header-rows: 1
 
-   * - Clock (run r15)
+   * - Clock (run r17)
      - Corner
      - Sinks
      - Insertion, min / mean / max (ps)
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 61,272
-     - 1,206.0 / 1,387.4 / 1,510.4
-     - 304.4
+     - 62,264
+     - 1,290.7 / 1,392.7 / 1,463.8
+     - 173.0
    * - ``clk_core``
      - TT
      - top registers
-     - mean 1,062.8
+     - mean 1,086.3
      -
    * - ``clk_core``
      - FF
-     - 61,272
-     - 792.8 / 918.1 / 1,007.2
-     - 214.4
+     - 62,264
+     - 850.3 / 923.9 / 983.2
+     - 132.9
    * - ``clk_fabric``
      - SS
      - 687
-     - 1,099.1 / 1,149.0 / 1,167.4
-     - 68.3
+     - 1,116.9 / 1,194.1 / 1,216.9
+     - 100.0
    * - ``clk_fabric``
      - TT
      - 687
-     - mean 926.4
+     - mean 963.6
      -
    * - ``clk_fabric``
      - FF
      - 687
-     - 740.6 / 793.0 / 807.2
-     - 66.6
+     - 762.5 / 825.8 / 842.2
+     - 79.7
 
-Most of the skew of ``clk_core`` lies between the tiles. At SS the mean
-arrival at a tile's registers runs from 1,323.8 ps in tile 7 to 1,458.7 ps
-in tile 2, and the top's own 2,856 registers lie between 1,238.5 and
-1,447.2 ps (run r15).
+Most of the skew of ``clk_core`` lies inside the tiles, whose SRAMs are
+clocked about 75 ps ahead of their registers. At SS the mean arrival at a
+tile's registers runs from 1,383.0 ps in tile 0 to 1,406.0 ps in tile 4,
+and the top's own 2,856 registers lie between 1,347.0 and 1,442.2 ps, with
+a mean of 1,397.9 ps (run r17).
 
 The ingress and egress ports are registered next to their pins in
 ``clk_fabric`` registers. The port budgets below count from the mean arrival
@@ -190,30 +192,44 @@ clock to that arrival within the uncertainty above. Sign-off allows each group
 .. list-table::
    :header-rows: 1
 
-   * - Port registers (run r15)
+   * - Port registers (run r17)
      - Registers
      - SS, min / mean / max (ps)
      - FF, mean (ps)
      - Offset from the clock's mean, SS / FF (ps)
    * - west, ingress
      - 66
-     - 1,108.0 / 1,109.8 / 1,111.2
-     - 775.7
-     - 41.0 / 19.1
+     - 1,157.1 / 1,159.3 / 1,161.9
+     - 810.4
+     - 37.0 / 17.5
    * - east, egress
      - 72
-     - 1,099.1 / 1,100.3 / 1,102.0
-     - 741.8
-     - 49.9 / 52.4
+     - 1,116.9 / 1,118.2 / 1,119.6
+     - 763.8
+     - 77.2 / 63.3
 
-In run r15 the east group arrives 9.5 ps before the west group at SS and
-33.9 ps before it at FF, and both groups stay inside the 62.5 ps window at
-both corners. Inside the block, the tile's tree (run r15) gives 274.9 /
-392.6 / 444.4 ps at SS (skew 169.5 ps), a mean of 288.6 ps at TT and
-157.9 / 230.2 / 267.9 ps at FF (skew 110.1 ps), with its 154 port registers
-within 43.8 ps of its mean at SS and 27.0 ps at FF, against a window of
-47.1 ps. The top's trunk adds the tile pin's arrival to these, and the
+In run r17 the east group arrives 41.2 ps before the west group at SS and
+46.6 ps before it at FF. The west group stays inside the 62.5 ps window at
+both corners, and the east group lies outside it at both (Open items).
+
+Inside the block, the tile's tree (run r17) gives 299.7 / 391.8 / 449.7 ps
+at SS (skew 150.0 ps), a mean of 291.4 ps at TT and 168.6 / 234.6 /
+279.1 ps at FF (skew 110.4 ps), with its 182 port registers within 46.3 ps
+of its mean at SS and 40.5 ps at FF, against a window of 47.1 ps. The
 tile's Liberty views carry its tree as clock-to-output delay.
+
+The top's tree is balanced on the tile's views. The tile's abstract writes
+the mean clock arrival at the tile's registers, SRAMs aside, beside each
+Liberty view (``sxt_tile_slow.insertion`` and so on). In run r17 these are
+352.4 ps at SS, 266.8 ps at TT and 218.7 ps at FF, on the flow's own
+extraction. The top first delays the buffer ahead of each tile's
+``clk_core`` pin with ``HB1xp67_ASAP7_75t_L`` cells until the pin lies
+within 8 ps of the latest tile pin. Each tap of the trunk is then delayed
+until the mean arrival at the top's registers below it reaches the nearest
+tile pin's arrival plus the SS figure (``flow/scripts/top_clock_balance.tcl``).
+In run r17, on the placement's estimated wires, the tile pins lay at 943 to
+954 ps after 0 to 2 delay cells each, and the taps reached 1,281 to
+1,325 ps against targets of 1,296 to 1,306 ps.
 
 Port budgets
 ------------
@@ -325,42 +341,44 @@ Scan
 Every flip-flop is scanned except the reset synchronizers and the first stage
 of every synchronizer. Core chain *k* runs from ``scan_in[k]`` through chain
 *k* of tiles 0 to 7 and a share of the top's core flip-flops to
-``scan_out[k]``. The fabric flip-flops form chain 8, so no chain changes
-clock. The kit's scan flip-flop has only an inverted output, so some chains
-invert their data.
+``scan_out[k]``. From tile 7 the chain runs west through every other one of
+these flip-flops and back east through the rest, so that no scan hop spans
+the strip. The fabric flip-flops form chain 8, so no chain changes clock.
+The kit's scan flip-flop has only an inverted output, so some chains invert
+their data.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain (run r15)
+   * - Chain (run r17)
      - Clock
      - Length
      - Polarity
-   * - 0
+   * - 0, 1, 2
      - ``clk_core``
-     - 7,636
+     - 7,764 each
      - non-inverting
-   * - 1, 2, 3
+   * - 3
      - ``clk_core``
-     - 7,644 each
+     - 7,772
      - non-inverting
-   * - 5, 6, 7
+   * - 4, 5, 6
      - ``clk_core``
-     - 7,643 each
+     - 7,763 each
      - inverting
-   * - 4
+   * - 7
      - ``clk_core``
-     - 7,635
+     - 7,771
      - inverting
    * - 8
      - ``clk_fabric``
      - 671
      - inverting
 
-The chains hold 61,803 scan flip-flops (run r15): 7,286 in each tile, 2,844
-of the top's on ``clk_core`` and 671 on ``clk_fabric``. Each tile adds 910
-or 911 to every core chain, and the stitch keeps tiles 0 to 7 consecutive
-on every chain. The longest chain takes 76.4 us to load at 100 MHz. The
+The chains hold 62,795 scan flip-flops (run r17): 7,410 in each tile, 2,844
+of the top's on ``clk_core`` and 671 on ``clk_fabric``. Each tile adds 926
+or 927 to every core chain, and the stitch keeps tiles 0 to 7 consecutive
+on every chain. The longest chain takes 77.7 us to load at 100 MHz. The
 lengths and polarities are those that the project's scan shift check
 (``scripts/check_scan_shift.sh``) prints for the release netlist, on which
 every chain passed its shift test.
@@ -396,15 +414,15 @@ each tile instance at the power of the tile's own run.
 .. list-table::
    :header-rows: 1
 
-   * - Rail (run r15)
+   * - Rail (run r17)
      - Power
      - Current at 0.70 V
    * - VDD
-     - 658.3 mW
-     - 940 mA
+     - 661.1 mW
+     - 944 mA
    * - VSS
      - return of the same current
-     - 940 mA
+     - 944 mA
 
 .. list-table::
    :header-rows: 1
@@ -414,26 +432,26 @@ each tile instance at the power of the tile's own run.
      - Share of the block
      - Run
    * - each tile
-     - 81.02
+     - 81.31
      - 12.3%
-     - r15
+     - r17
    * - eight tiles
-     - 648.19
-     - 98.5%
-     - r15
-   * - top's own cells: clock 3.90, registers 3.55, logic 2.70
-     - 10.14
-     - 1.5%
-     - r15
+     - 650.48
+     - 98.4%
+     - r17
+   * - top's own cells: clock 4.01, registers 3.57, logic 3.02
+     - 10.60
+     - 1.6%
+     - r17
    * - block
-     - 658.33
+     - 661.08
      - 100%
-     - r15
+     - r17
 
 .. list-table::
    :header-rows: 1
 
-   * - Tile part (run r15)
+   * - Tile part (run r17)
      - Power (mW)
    * - SRAMs from their Liberty views: eight profile banks 23.91, four
        window SRAMs 23.32
@@ -441,13 +459,13 @@ each tile instance at the power of the tile's own run.
    * - SRAMs at 1.5 mW each beside their Liberty power, 12 macros
      - 18.00
    * - clock tree and clock gates
-     - 5.41
+     - 5.61
    * - registers
-     - 6.51
+     - 6.67
    * - logic
-     - 3.88
+     - 3.80
    * - tile
-     - 81.02
+     - 81.31
 
 The 96 SRAMs of the block take 521.8 mW, 79% of its power, of which the
 1.5 mW terms are 144 mW. The SRAM figures rest on the kit's typical-only
@@ -459,7 +477,7 @@ Bumps and IR drop
 
 The block's IR sign-off assumes the chip's bumps as follows. The chip must
 match them, or the top's IR analysis must be run again with the real map.
-Every pad that lies wholly on the strip is used, on the die of run r15 27
+Every pad that lies wholly on the strip is used, on the die of run r17 27
 columns of 3 rows of VDD pads (81) and 26 columns of 3 rows of VSS pads
 (78).
 
@@ -478,9 +496,16 @@ columns of 3 rows of VDD pads (81) and 26 columns of 3 rows of VSS pads
 
 Sign-off feeds each pad at 3 x 3 points 6 um apart inside it, 729 points on
 VDD and 702 on VSS (``scripts/bump_sources.py``). Under every pad column
-the top's grid runs a 22 um M9 strap of the pad's own rail, and M8 carries
-2 um straps of either rail, alternating every 5 um, so that a strap of the
-pad's rail passes through every pad row (``flow/scripts/top_pdn.tcl``).
+the top's grid runs seven 2 um M9 straps of the pad's own rail at a 3 um
+pitch, and the feed points lie on the middle strap and on the straps 6 um
+either side of it. M8 carries 2 um straps of either rail, alternating every
+5 um, so that a strap of the pad's rail passes through every pad row. M7
+carries 0.544 um straps, two of each rail in every 5.4 um pitch, which
+pick up the tiles' M6 pins (``flow/scripts/top_pdn.tcl``). Each width keeps
+within its layer's maximum width in the kit's rules. In run r17 the
+grid holds 189 VDD and 186 VSS straps on M9, 18 VDD and 17 VSS on M8 and
+500 of each rail on M7, and sign-off's DRC found no width marker on them in
+the 490 of 2,448 windows that its deck ran on.
 
 The drops of the two levels add, and the block's 3% is shared between them,
 with every SRAM counted at 1.5 mW beside its Liberty power. Each drop is
@@ -497,19 +522,21 @@ pins and the top's at the bump points.
    * - tile, M1 to M6 grid, power pins on M6
      - 1.0%
      - VSS 0.91% (6.36 mV at 0.70 V), VDD 0.87% (6.08 mV)
-     - r15
+     - r17
    * - top, M7 straps joining the tile pins, M8 and M9 for power only
      - 2.0%
-     - VDD 1.82% (12.8 mV) at tile 3, VSS 1.69% (11.9 mV) at tile 5
-     - r15
+     - VDD 2.39% (16.7 mV) at tile 3, VSS 2.30% (16.1 mV) at tile 5
+     - r17
    * - block
      - 3%
-     - at most VDD 2.69%, VSS 2.60%
-     - r15
+     - at most VDD 3.25%, VSS 3.21%
+     - r17
 
 The worst drop of each level lies at a different place, the tile's at the
 window SRAM of unit 3, so the block's figure is an upper bound. Both rest on
-the SRAMs' typical-only views and are estimates.
+the SRAMs' typical-only views and are estimates. In run r17 the top's drop
+exceeds its share on both rails, and the upper bound exceeds the block's 3%
+(Open items).
 
 Hand-off views
 --------------
@@ -522,7 +549,7 @@ netlist are checked for pin sides and layers (``scripts/check_views.py``)
 before the checksums are written. ``make signoff`` writes the views as one
 of its steps, once both levels are built.
 
-The views of release 1.0 are those of run r15. Its ECO round wrote no
+The views of this release are those of run r17. Its ECO round wrote no
 database at either level, so ``origin.txt`` names the ECO round's copy of
 the routed database (``build/flow/LEVEL/eco/results/6_final.odb``), and the
 views are the routed layouts. The view check passed on both levels::
@@ -556,8 +583,9 @@ Each Liberty corner is written in a session of its own, from constraints
 without a driving cell on the clock ports, so that the fast view does not
 carry the slow clock-to-output delay. Every input pin of a view carries a
 maximum transition of 320 ps, the limit of the cells behind it, which the
-timing model leaves out. The top's Liberty times the block's own paths only. Paths inside a tile are timed by the tile's Liberty, and a
-flat timing run over both levels is one of the project's own checks.
+timing model leaves out. The top's Liberty times the block's own paths
+only. Paths inside a tile are timed by the tile's Liberty, and a flat
+timing run over both levels is one of the project's own checks.
 
 Each level file sets its port delays from the mean clock arrival at the port
 registers, which it takes from the sign-off tool's ``sdc.tcl``. A chip's
@@ -575,11 +603,11 @@ Open items
 
 The design is signed off only when one clean build passes sign-off at both
 levels together with the project's own checks. Until then the views come
-from the best routed database. The items below are open after run r15, each
-with its figure. The tile's rows and the levels row follow
-``signoff/pending``, the top's rows come from the top's sign-off report, and
-the block's rows from the project's flat timing check. Items of runs r10 to
-r12 that are not listed here were closed by run r15.
+from the best routed database. The items below are open after run r17, each
+with its figure. The rows follow ``signoff/pending``, whose figures come
+from the sign-off reports of both levels and from the project's flat timing
+check, and the last two rows add the cell count and the ECO round. Items of
+run r15 that are not listed here were closed by run r17.
 
 .. list-table::
    :header-rows: 1
@@ -590,78 +618,97 @@ r12 that are not listed here were closed by run r15.
      - Run
    * - tile
      - setup at SS
-     - -51.7 ps on the fanout of the tile's reset register, which repair
-       after placement buffered as a chain of eight BUFx24 across the tile
-       (38 of 15,562 endpoints); +0.05 ps after the ECO round, whose routing
-       stopped on a pin without access point (DRT-1231) and was discarded
-     - r15
+     - -21.4 ps on 28 of 15,810 endpoints, on the shift enable that is
+       decoded from one register (``u_input/head_valid``) and loads the 104
+       newest-word copy bits of the element groups and the merge tree.
+       Repair after placement buffered it across the tile as a chain of 13
+       buffers and two BUFx24.
+     - r17
    * - tile
-     - hold at FF and TT
-     - -16.6 ps at FF on 9 endpoints and -1.4 ps at TT on one, on scan hops
-       between clock leaves; +5.0 ps after the discarded ECO round
-     - r15
+     - hold at FF
+     - -13.6 ps on 94 endpoints, scan hops and paths from the elements to
+       the merge loops between clock leaves, which the tree stage had
+       repaired to +9.8 ps on estimated wires
+     - r17
    * - tile
      - slew
-     - one pin at 331 ps against 320 ps at SS (``u_tree/_500_/A1``)
-     - r15
+     - one pin at 325.8 ps against 320 ps at SS
+       (``g_unit[2].u_position/_0761_/B``)
+     - r17
    * - top
      - setup, ``func``
-     - -278.1 ps at SS from tile 7's ``scan_out[1]`` to a scan input of the
-       ingress FIFO (190 of 7,835 endpoints), -112.0 ps at TT (8) and
-       -16.5 ps at FF (2), with the tiles timed by their Liberty views
-     - r15
+     - -121.5 ps at SS on 88 of 7,835 endpoints and -21.9 ps at TT on one,
+       from ``rst_fabric_n`` to the east end's fabric reset synchronizer.
+       The raw port net crosses the 1.3 mm strip as a chain of BUFx12f
+       against a bound of one period. Further misses at SS are
+       ``rst_core_n`` to the east end's core reset synchronizer (-21.1 ps),
+       ``out_ready`` to the egress FIFO's read registers (-41.9 ps), the
+       stall collector's mid-strip stage to ``u_stall/stall`` (-36.7 ps),
+       the broadcast from mid-strip to tiles 7 and 0 (-31.1 and -24.2 ps)
+       and one record chain hop from tile 4 to tile 3 (-6.7 ps).
+     - r17
    * - top
-     - hold
-     - -36.8 ps at FF from ``scan_in[0]`` to tile 0's ``scan_in[0]`` (8
-       endpoints) and -11.9 ps at TT (3), in both modes; output hold -9.2 ps
-       at FF on ``out_data`` (23 of 75 outputs)
-     - r15
+     - recovery at SS
+     - -51.3 ps on 2 endpoints, ``rst_fabric_n`` to the asynchronous clear
+       of the east end's fabric reset synchronizer, on the same port net
+     - r17
+   * - top
+     - output hold
+     - -18.2 ps at FF on 20 of the 75 outputs and -6.3 ps at TT on 5, from
+       the egress FIFO's read registers to ``out_data``
+     - r17
+   * - top
+     - port registers of ``clk_fabric``
+     - the egress FIFO's read registers are clocked 77.2 ps ahead of the
+       clock's mean at SS (72 of 138 port registers over), 69.2 ps at TT
+       and 63.3 ps at FF, against 62.5 ps
+     - r17
    * - top
      - slew
-     - 14 pins over 320 ps at SS, worst 816.8 ps at ``u_stall/stall``
-     - r15
+     - 76 pins over 320 ps at SS, worst 392 ps on two pins of tile 4's
+       record chain stage, and up to 382 ps on the scan enable of the
+       ingress FIFO and the ingress port registers
+     - r17
    * - top
-     - port registers of ``clk_core``
-     - the 8 egress FIFO registers that drive ``scan_out[7:0]`` arrive
-       78.0 ps before the clock's mean at SS, against 47.2 ps
-     - r15
+     - IR drop
+     - VDD 2.39% and VSS 2.30% against the top's 2.0%, worst inside tiles 3
+       and 5
+     - r17
    * - top
      - levels
      - the tile's own run is not a pass
-     - r15
-   * - top
-     - DRC
-     - 53 markers of M9.W.5 (maximum M9 width 2 um), one on each of the
-       22 um M9 straps, and 491 of M7.W.2 (maximum M7 width 640 nm) on the
-       1.4 um M7 straps, in the 490 of 2,448 windows that the deck ran on
-     - r15
+     - r17
    * - top
      - goals
      - the height goal reads a figure that sign-off does not measure
-       (``height_um``); the die is 180.0 um high
-     - r15
+       (``height_um``), and the die is 180.0 um high
+     - r17
    * - top
      - record
-     - the top's figures are not yet recorded in ``runs/signoff.csv``
-     - r15
+     - the top's figures in ``runs/signoff.csv`` are an earlier run's, and
+       five of them (die, core and cell area, setup slack and wire length)
+       differ from this run's by more than the check allows
+     - r17
    * - block
      - flat timing, ``func``
-     - setup -417.8 ps at SS on the configuration bus's east stage to tile 7
-       (497 ``clk_core`` endpoints) and -97.3 ps on ``clk_fabric`` (68);
-       hold -34.5 ps at FF from the egress FIFO to ``scan_out[0]``
-     - r15
+     - setup -121.5 ps at SS on the reset ports to the east end, -70.0 ps
+       between registers (``u_bcast_valid`` to tile 0's port register) and
+       -51.3 ps on ``clk_fabric``. Hold -13.6 ps at FF on 728 endpoints
+       inside the tiles, whose worst path is the tile's own, and -18.2 ps
+       from the egress FIFO's read registers to ``out_data``.
+     - r17
    * - block
      - flat timing, ``shift``
-     - hold -34.6 ps at FF from the egress FIFO to ``scan_out[0]`` and
-       -19.2 ps on ``in_data[59]``; setup passes at both corners
-     - r15
+     - hold -23.9 ps at FF from ``in_data`` to the ingress port registers,
+       and the tiles' -13.6 ps. Setup passes at both corners.
+     - r17
    * - block
      - cell count
-     - 329,353 logic cells over both levels in sign-off's count (354,146
+     - 330,809 logic cells over both levels in sign-off's count (354,146
        synthesized cells in the plan, Estimates) against about 222,000
-     - r15
+     - r17
    * - both
      - ECO round
      - stops on a pin without access point (DRT-1231) at both levels and is
        discarded, so no miss was repaired after routing
-     - r15, r16
+     - r15, r16, r17
