@@ -202,6 +202,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      -
      - stopped on DRT-1231
      -
+   * - r17
+     - 71f4d5c and 474f292 (make signoff, clean clone)
+     - tile, top
+     - routed, GDS, sign-off in both modes, views, own checks; release 1.0
+     - tile -21.4; top -121.5 (reset ports), -70.0 between registers (flat)
+     - tile -202; top -2,139
+     - tile -13.6; top -18.2 (outputs)
+     - 0
+     - DRC clean at both levels; IR 2.39% at the top
+     - tile 53.6%; strip 1,352.1 x 180 um
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -209,9 +219,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r08_tile_clock_tree.rst``, ``r09_top_clock_trees.rst``,
 ``r10_tile_routed.rst``, ``r11_top_routed.rst``, ``r12_tile_eco.rst``,
 ``r13_tile_closure_build.rst``, ``r14_top_closure_trials.rst``,
-``r15_release_build.rst``, ``r16_eco_trials.rst``.
-Sign-off's recorded figures are in ``signoff.csv``, and the routed tile's
-picture in ``sxt_tile_final.png``.
+``r15_release_build.rst``, ``r16_eco_trials.rst``,
+``r17_release_build.rst``.
+Sign-off's recorded figures are in ``signoff.csv``, the routed tile's
+picture of r17 in ``sxt_tile_final.png`` and the west end of the routed top
+in ``sxt_top_final_west.png``.
 
 Function runs on commit 1b29100 (``signoff run --only
 lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):

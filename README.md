@@ -18,37 +18,34 @@ profile banks and the window SRAM, over the south band with the element array.
 
 ## Targets and measured results
 
-Release 1.0 is the closure build of run r15: the tile's stages built by make
-on commits da44ef8 to 1629ffd, then one `make signoff` on commit b2b326e,
-which found the tile current by its content stamps and built the top, the
-views and every check. The SRAMs have typical-only timing views, derated
-10%, so every timing figure that touches them is an estimate.
+Release 1.0 is run r17: one `make signoff` from a fresh clone of commit
+71f4d5c with an empty `build/`, as a new user would run it, with commit
+474f292 (the top's repair setting) pulled in before the top's stages began.
+The SRAMs have typical-only timing views, derated 10%, so every timing
+figure that touches them is an estimate.
 
-| Target (requirements) | Measured in r15 | Earlier best |
+| Target (requirements) | Measured in r17 | r15 |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -51.7 ps (38 endpoints, the reset register's fanout); top -278.1 ps (190 endpoints: the scan hop from tile 7 to the west end, the configuration bus and broadcast to tile 7, `rst_core_n` to the east end); flat -417.8 ps | tile -20.4 ps (r10), top -308.7 ps (r11) |
-| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -64.5 ps at SS from `out_ready` to the egress FIFO's read registers | +15.5 ps (r11) |
-| Hold at FF, 8 ps uncertainty | tile -16.6 ps (9 endpoints, scan hops between clock leaves); top -36.8 ps (`scan_in[0]` to tile 0) and -9.2 ps on 23 `out_data` outputs; flat -34.5 ps | tile -4.8 ps (r10), top -19.8 ps (r11) |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile -51.7 ps, top -278.1 ps, flat -417.8 ps |
+| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | -64.5 ps |
+| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile -16.6 ps, top -36.8 ps |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | |
-| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | |
-| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | |
-| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | |
-| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | |
-| SLVT at most 28% of cells | 0.56% of the tile's cells, 2.11% of the top's, 0.66% of the block's | |
-| Utilization 54% per tile | 53.3% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 55.2% (r10) |
-| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | |
+| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 |
+| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 |
+| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | none |
+| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 5 |
+| SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | 0.66% of the block's |
+| Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 53.3% |
+| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | 243,369 um2 |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | |
-| Scan: full scan, 100 MHz shift | 8 chains a tile (910 or 911 flops), 9 at the top; shift simulation passes on both final netlists | |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%, top 1.82%, with the feed points on the bump pads' own straps; the straps break M7 and M9 maximum width (DRC) | top not measured (r11) |
-| Power at the workload | block 658.3 mW with each tile at its own 81.0 mW | 668.7 mW (r11) |
-| About 222,000 cells, 26,000 a tile | 354,146 synthesized cells (tile 42,221, top 16,378) at `ELEMENTS` = 192; the plan derives the measured size per unit | |
-| Sign-off (`signoff run`, every check, both levels) | tile: slack fails (and the stale record, since rewritten), one slew pin open, 26 checks pass; top: slack, electrical, clocks (port skew of the `scan_out` registers), DRC (grid straps), goals (a locked figure name) and record fail, 23 checks pass, among them equiv, rtl, gatesim, crossings, IR, routing and LVS | |
+| Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91%, top 1.82% |
+| Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | 658.3 mW |
+| About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | 354,146 |
+| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile: slack, record; top: DRC, slack, clocks, electrical, goals, record |
 
 The design is not signed off. `signoff run --release` fails at both levels,
-and every miss stands in `signoff/pending` with its figure and cause. The
-release was built in a working build folder (the tile's stages first, then
-`make signoff`); a build from a clean clone with an empty `build/`, as a new
-user would run it, has not yet been made.
+and every miss stands in `signoff/pending` with its figure and cause.
 
 ## Use
 
@@ -74,9 +71,9 @@ withdrawn shape, the views' LEF check, and the bad input of each). The
 tile's checks run beside the top's build (`SIGNOFF_JOBS`, default 3 steps at
 a time; OpenROAD at 8 threads, sign-off at 8 cores, flat timing at 2).
 `build/signoff-logs/summary.txt` lists each step with its result and wall
-time. In r15 the build took 110 minutes for the tile (53 of them detailed
-routing, 35 an ECO round that was discarded) and 63 for the top, and the
-checks after it about 45. `make views` writes the hand-off views of both
+time. In r17 the build took 96 minutes for the tile (48 of them detailed
+routing, 29 an ECO round that was discarded) and 100 for the top (36 and
+25), and the checks after it 55 minutes; the whole run took 4 hours 13 minutes. `make views` writes the hand-off views of both
 levels to `build/views/` (see the integration notes). `make model`
 regenerates the test cases from the reference model.
 
@@ -103,34 +100,34 @@ time into `build/platform` without the withdrawn shape.
 
 ## Status
 
-Release 1.0 is run r15 (`runs/r15_release_build.rst`). RTL freeze stands
-with the RTL of commit 1acaa16; since then the assertions wait for their own
-reset (simulation only, the netlists are unchanged) and the egress side's
-fabric-ready level is synchronized at the east end and carried west in core
-registers of its own (review rows R15 to R21).
+Release 1.0 is run r17 (`runs/r17_release_build.rst`). RTL freeze stands
+with the RTL of commit 1acaa16, changed since for three reasons from the
+reports: the assertions wait for their own reset (simulation only), the
+egress side's fabric-ready level is synchronized at the east end and carried
+west in core registers of its own (review rows R15 to R21), and the tile's
+reset and newest word come from a register copy for each group and unit
+(r15's -51.7 ps reset fanout).
 
-Closed in this build: the tile's clock slew (49.7 ps, was 170), its M4
-spacing markers, its utilization (53.3%), its 61 slew pins (one left), the
-4,179 hold buffers (783 now); the top's stall collector, the fabric-ready
-bound, the constant nets' slew, equivalence and rtl at the tile pins,
-crossings, IR drop and gate simulation.
+Closed in r17: the tile's reset fanout, the top's scan hop from tile 7 to
+the west end (-278.1 ps in r15), the configuration bus to tile 7, the top's
+hold between registers, the `scan_out` port registers' skew, and the top
+grid's M7 and M9 straps beyond the deck's maximum widths (the top's DRC is clean).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Tile setup -51.7 ps: repair after placement buffered the reset register's
-  fanout as a chain of eight BUFx24, and nothing else built a tree for it.
-- Tile hold -16.6 ps at FF on scan hops between clock leaves.
-- Top setup: the scan hop from tile 7 back to the west end is timed at the
-  functional period (ASAP7's scan flop checks SI whatever SE holds), the
-  configuration bus's east stage and the broadcast reach tile 7 late, and
-  `rst_core_n` reaches the east end's synchronizer 97 ps late.
-- Top hold on `scan_in[0]` and on 23 `out_data` outputs, the `scan_out` port
-  registers' skew, 14 slew pins after the stall stage, and the top grid's M7
-  and M9 straps, which are wider than the layers allow.
+- Tile setup -21.4 ps: one register decodes the enable of the 104
+  newest-word copy bits across the tile; the enable needs copies of its own.
+- Tile hold -13.6 ps at FF and one slew pin, and the top's 76 slew pins.
+  Both levels' ECO rounds repaired these on their own extraction but
+  stopped on a pin without access point (DRT-1231) and were discarded.
+- The reset ports: `rst_fabric_n` and `rst_core_n` reach the east end's
+  synchronizers 121.5 and 21.1 ps past the one-period bound, since the raw
+  port nets cross the 1.3 mm strip. Synchronizing at the west end and
+  carrying the released level east in registers of each domain is the
+  structural fix; it changes the architecture and needs its review.
+- The egress side on `clk_fabric`: its read registers are clocked 77 ps
+  ahead of the port mean (port skew, output hold -18.2 ps on 20 outputs),
+  and `out_ready` misses them by 41.9 ps.
+- The top's IR drop (2.39% against 2.0%) after the straps were narrowed.
 - The locked goal `height_um` names a figure that sign-off does not report
   (it reports `die_height_um`, 180.0 um).
-- The ECO round stops at both levels on a pin without access point
-  (DRT-1231) and is discarded, so no miss was repaired after routing (r15,
-  r16).
-- The top's figures are not yet recorded in `runs/signoff.csv`, so its
-  `record` check fails.
