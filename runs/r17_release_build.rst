@@ -188,7 +188,16 @@ electrical alone::
 
     SIGNOFF FAIL sxt_tile (not signed off): 26 passed; failed: slack, electrical
 
+The top's ``--release`` run, beside its sign-off, failed on every item
+that the pending rows then held open, and on IR, DRC and slack as above::
+
+    SIGNOFF FAIL sxt_top (not signed off): 21 passed; failed: ir, drc, slack, clocks, electrical, levels, goals, record
+
 Not repaired: nothing after routing, since both ECO rounds were discarded.
+A trial of the ECO script with a second routing session, which routes the
+nets cut on their own pins again and falls back to a full reroute on
+DRT-1231, was started on a copy of this tile's final database and stopped
+in its first routing pass to free the cores; it is not a result.
 
 Pictures: ``sxt_tile_final.png`` and ``sxt_top_final_west.png``.
 
