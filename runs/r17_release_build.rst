@@ -182,8 +182,10 @@ Wall time of ``make signoff``: 4 hours 13 minutes (00:37 to 04:50), of which
 sign-off beside the own checks. The two ECO rounds took 54 minutes and were
 discarded.
 
-The tile's figures were written to ``runs/signoff.csv`` by a run of its own
-with ``--record``; its ``--release`` run then failed on slack and
+The figures of both levels were written to ``runs/signoff.csv`` by a run
+of each with ``--record`` (the top's ended at 06:07, failing on IR, DRC and
+slack as above and on its now empty record row, which was then removed);
+the tile's ``--release`` run then failed on slack and
 electrical alone::
 
     SIGNOFF FAIL sxt_tile (not signed off): 26 passed; failed: slack, electrical

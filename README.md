@@ -42,7 +42,7 @@ figure that touches them is an estimate.
 | Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91%, top 1.82% |
 | Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | 658.3 mW |
 | About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | 354,146 |
-| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile: slack, record; top: DRC, slack, clocks, electrical, goals, record |
+| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile: slack, record; top: DRC, slack, clocks, electrical, goals, record |
 
 The design is not signed off. `signoff run --release` fails at both levels,
 and every miss stands in `signoff/pending` with its figure and cause.
