@@ -133,6 +133,55 @@ foreach net [$block getNets] {
 utl::info FLW 983 "$moved leaf buffers moved onto their registers, $split more for distant registers."
 detailed_placement
 
+# registers on branch nets
+# The tree builder hangs a few registers on a branch net beside the leaf
+# buffers that it drives. Such a register sees the branch's wire, which
+# reached 91 ps of clock slew at the slow corner on one register (run r19
+# at this step; 64.4 ps at TT after routing in r18, against sign-off's 60),
+# and is clocked a stage ahead of its neighbours. Each gets a leaf buffer of
+# its own beside it.
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branch_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [::clock_net_driver $net]
+  if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [::clock_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      # the tree builder's dummy loads drive nothing
+    } elseif { [string match BUF* [$master getName]] } {
+      incr buffers
+    } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      lappend registers $iterm
+    }
+  }
+  if { !$buffers } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $branch_master "clkbuf_branch_$branch_leaves"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block "clknet_branch_$branch_leaves"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr branch_leaves
+  }
+}
+utl::info FLW 979 "$branch_leaves registers on branch nets given a leaf buffer of their own."
+detailed_placement
+
 # timing against the tree
 # The port budgets count from the registers' mean clock arrival, so the SDC
 # is read again now that the tree exists. The flow has unset SDC_FILE by
@@ -454,6 +503,165 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 987 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked at\
     [format %.1f [::pin_arrival $iterm]] ps against [format %.1f $register_latency] ps."
 }
+
+# port registers onto the mean
+# Sign-off holds every register on a port path within 5% of the period of
+# the port registers' mean clock arrival. The tree builder does not know
+# them, and its arrivals spread across the tile by about 100 ps (run r19 at
+# this step: 391 to 488 ps among the port registers, the reset copies of
+# units 0 and 1 54 ps ahead of the mean, the broadcast registers at the east
+# end 43 ps behind it). A leaf whose port registers miss the mean by more
+# than PORT_LEAF_ERROR ps on average is hung on the tap that brings them
+# onto it, two passes, since each move shifts the mean and the taps' loads.
+proc ::port_walk_forward { net depth } {
+  if { $depth > 12 } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      dict set ::port_registers [$inst getName] $inst
+    } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output ne "NULL" } {
+        ::port_walk_forward $output [expr {$depth + 1}]
+      }
+    }
+  }
+}
+proc ::port_walk_back { net depth } {
+  if { $depth > 12 } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      dict set ::port_registers [$inst getName] $inst
+    } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+      set input [[$inst findITerm A] getNet]
+      if { $input ne "NULL" } {
+        ::port_walk_back $input [expr {$depth + 1}]
+      }
+    }
+  }
+}
+# scan_en and test_mode are held in the functional mode and start no path
+# there; the clock starts none either
+set ::port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {scan_en test_mode} } {
+    continue
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    ::port_walk_forward $net 0
+  } else {
+    ::port_walk_back $net 0
+  }
+}
+proc ::port_arrivals { } {
+  set arrivals [dict create]
+  dict for {name inst} $::port_registers {
+    dict set arrivals $name [::pin_arrival [$inst findITerm CLK]]
+  }
+  return $arrivals
+}
+proc ::mean_of { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+proc ::report_port_spread { label } {
+  set arrivals [::port_arrivals]
+  set values [dict values $arrivals]
+  set mean [::mean_of $values]
+  set order [lsort -stride 2 -index 1 -real $arrivals]
+  foreach {name arrival} [concat [lrange $order 0 5] [lrange $order end-5 end]] {
+    utl::info FLW 998 [format "  %s %+.1f ps on %s" $name [expr {$arrival - $mean}] \
+      [[[[dict get $::port_registers $name] findITerm CLK] getNet] getName]]
+  }
+  set sorted [lsort -real $values]
+  utl::info FLW 995 [format "%s: %d port registers, mean %.1f ps, from %+.1f to %+.1f ps" $label \
+    [llength $values] $mean [expr {[lindex $sorted 0] - $mean}] [expr {[lindex $sorted end] - $mean}]]
+  return $mean
+}
+set port_limit $::env(PORT_LEAF_ERROR)
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set port_mean [::report_port_spread "port registers before pass $pass"]
+  set arrivals [::port_arrivals]
+  set leaves [dict create]
+  dict for {name inst} $::port_registers {
+    set net [[$inst findITerm CLK] getNet]
+    if { $net ne "NULL" } {
+      dict lappend leaves [$net getName] [expr {[dict get $arrivals $name] - $port_mean}]
+    }
+  }
+  set taps [::register_taps $root]
+  set moved 0
+  # one moved leaf a tap in each pass, since each adds its wire to the tap,
+  # and no leaf that moves serves as a tap, which would chain them
+  set used [dict create]
+  set moving [dict create]
+  dict for {leaf errors} $leaves {
+    if { abs([::mean_of $errors]) >= $port_limit } {
+      dict set moving $leaf 1
+    }
+  }
+  set taps [lmap tap $taps {expr {[dict exists $moving [[lindex $tap 0] getName]] ? [continue] : $tap}}]
+  dict for {leaf errors} $leaves {
+    set error [::mean_of $errors]
+    if { abs($error) < $port_limit } {
+      continue
+    }
+    set driver [::clock_net_driver [$block findNet $leaf]]
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set feed [$input getNet]
+    set target [expr {[::pin_arrival [::clock_net_driver $feed]] - $error}]
+    lassign [$input getAvgXY] found x y
+    # no tap below the moved buffer, which would close a loop
+    set below [dict create $leaf 1]
+    set pending [list [$block findNet $leaf]]
+    while { [llength $pending] } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [::clock_loads $net] {
+        set output [[$iterm getInst] getFirstOutput]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" && ![dict exists $below [[$output getNet] getName]] } {
+          dict set below [[$output getNet] getName] 1
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    set candidates [lmap tap $taps {expr {[dict exists $below [[lindex $tap 0] getName]] ? [continue] : $tap}}]
+    set candidates [lmap tap $candidates {expr {[dict exists $used [[lindex $tap 0] getName]] ? [continue] : $tap}}]
+    lassign [::nearest_tap $candidates $target $x $y 2.0] net arrival tap_x tap_y
+    if { $net ne $feed && abs($arrival - $target) < abs($error) - $port_limit / 2 } {
+      $input disconnect
+      $input connect $net
+      dict set used [$net getName] 1
+      utl::info FLW 997 [format "%s: port registers %+.1f ps from the mean, from %s to %s (%.1f ps for %.1f, %.1f um)" \
+        $leaf $error [$feed getName] [$net getName] $arrival $target \
+        [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]]
+      incr moved
+    }
+  }
+  utl::info FLW 996 "pass $pass: $moved leaves of port registers hung on another tap."
+  estimate_parasitics -placement
+}
+::report_port_spread "port registers after the moves"
 
 source $::env(FLOW_SCRIPTS)/cts_scan_order.tcl
 

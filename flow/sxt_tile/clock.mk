@@ -23,3 +23,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# leaves whose port registers miss the registers' mean arrival by more than
+# this on average are hung on another tap (cts_repair.tcl); a third of
+# sign-off's 47 ps bound
+export PORT_LEAF_ERROR = 15
