@@ -185,20 +185,24 @@ $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/final.inputs
 # through the flow's final report and GDS steps in a results folder of its
 # own. A round with nothing to repair, or whose routing is left with
 # violations, writes no database, and the final one is copied unchanged.
+# Routing runs in sessions of its own, up to three: the second after a stop
+# on a pin without an access point (DRT-1231) removes that cell's wires too,
+# and the third every signal wire, with the full route's iteration count.
+ECO_SETTINGS := ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ATTEMPTS=3 ECO_ROUTE_FULL_ITERATIONS=64
 .PHONY: tile-eco top-eco
 tile-eco: $(FLOW_BUILD)/sxt_tile/eco.done
 top-eco: $(FLOW_BUILD)/sxt_top/eco.done
 
 $(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/final.done FORCE
-	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/eco_repair.tcl); } > $@.$$$$; \
+	@{ cat $<; $(call hash_files,$(FLOW_MK_DIR)/scripts/eco_repair.tcl $(FLOW_MK_DIR)/scripts/eco_route.tcl); echo "$(ECO_SETTINGS)"; } > $@.$$$$; \
 	$(update_stamp)
 
 $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.inputs
 	rm -rf $(FLOW_BUILD)/$*/eco
 	mkdir -p $(FLOW_BUILD)/$*/eco/results $(FLOW_BUILD)/$*/eco/logs $(FLOW_BUILD)/$*/eco/reports
 	$(call orfs,$*,$(call level_sdc,$*)) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(FLOW_BUILD)/$*/eco/results ECO_ROUTE_ITERATIONS=10 \
-	  REPORTS_DIR=$(FLOW_BUILD)/$*/eco/reports
+	  RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(FLOW_BUILD)/$*/eco/results $(ECO_SETTINGS) \
+	  ECO_ROUTE_SCRIPT=$(FLOW_MK_DIR)/scripts/eco_route.tcl REPORTS_DIR=$(FLOW_BUILD)/$*/eco/reports
 	if [ -f $(FLOW_BUILD)/$*/eco/results/6_1_fill.odb ]; then \
 	  $(call orfs,$*,$(call level_sdc,$*)) RESULTS_DIR=$(FLOW_BUILD)/$*/eco/results \
 	    LOG_DIR=$(FLOW_BUILD)/$*/eco/logs REPORTS_DIR=$(FLOW_BUILD)/$*/eco/reports do-6_report do-gds \

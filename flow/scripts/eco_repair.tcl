@@ -5,7 +5,8 @@
 # are removed, and only those nets are routed again. The result is the next
 # stage's fill database, so the flow's final report and GDS steps run on it
 # unchanged. With nothing to repair, the round writes no database and the
-# final one stands.
+# final one stands. Detailed routing runs in a session of its own
+# (ECO_ROUTE_SCRIPT), so that a router that stops can be started again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -117,31 +118,73 @@ if { [dict size $touched] == 0 } {
   exit
 }
 global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-if { [catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
-       -output_drc $drc_report} message] } {
-  utl::warn FLW 988 "ECO: detailed routing stopped ($message), the round is discarded"
-  exit
-}
 
-# a round whose routing is not clean is discarded, and the miss stays with
-# the final database for sign-off to report
-set violations 0
-if { [file exists $drc_report] } {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr violations
+# detailed routing, in sessions of its own
+# Each attempt writes the unrouted database and routes it in a new session
+# (ECO_ROUTE_SCRIPT), which writes the fill database only when its routing is
+# clean. The router can stop on a pin that it finds without an access point
+# (DRT-1231), on a cell that the round did not touch. The next attempt then
+# removes the wires of every net of that cell too, and the last one removes
+# every signal wire and keeps the global routes, so that the router lays
+# out every net again.
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+set rerouted [dict size $touched]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  write_db $eco_results/eco_unrouted.odb
+  write_sdc $eco_results/eco_unrouted.sdc
+  set log $::env(LOG_DIR)/7_eco_route_$attempt.log
+  set ::env(ECO_ROUTE_ATTEMPT) $attempt
+  set ::env(ECO_ROUTE_ITER) [expr {$attempt == $attempts && $attempt > 1 ? $::env(ECO_ROUTE_FULL_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
+  set results_dir $::env(RESULTS_DIR)
+  set ::env(RESULTS_DIR) $eco_results
+  utl::info FLW 990 "ECO: routing attempt $attempt of $attempts, $rerouted nets without wires, log $log"
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+                       $::env(ECO_ROUTE_SCRIPT) >& $log} message]
+  set ::env(RESULTS_DIR) $results_dir
+  file delete $eco_results/eco_unrouted.odb $eco_results/eco_unrouted.sdc
+  if { [file exists $eco_results/6_1_fill.odb] } {
+    utl::info FLW 991 "ECO: attempt $attempt routed clean, the round is applied"
+    exit
+  }
+  set text [read [set channel [open $log]]]
+  close $channel
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    # violations left, or a stop of another kind: the round is discarded
+    utl::warn FLW 988 "ECO: attempt $attempt ended without a clean route ([lindex [split [string trim $text] \n] end]), the round is discarded"
+    exit
+  }
+  utl::warn FLW 992 "ECO: attempt $attempt stopped on DRT-1231 at $pin"
+  if { $attempt == $attempts } {
+    break
+  }
+  if { $attempt + 1 < $attempts } {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    set nets {}
+    if { $inst ne "NULL" } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+    }
+  } else {
+    set nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  }
+  if { [llength $nets] == 0 } {
+    utl::warn FLW 993 "ECO: no net found on $pin, every signal wire is removed"
+    set nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-  close $report
 }
-if { $violations > 0 } {
-  utl::warn FLW 989 "ECO: $violations routing violations left after $::env(ECO_ROUTE_ITERATIONS) iterations, the round is discarded"
-  exit
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $eco_results/6_1_fill.odb
-write_sdc $eco_results/6_1_fill.sdc
+utl::warn FLW 989 "ECO: no clean route in $attempts attempts, the round is discarded"
