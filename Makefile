@@ -283,3 +283,15 @@ clean:
 	rm -rf $(BUILD)/ci $(BUILD)/flow $(BUILD)/platform $(BUILD)/signoff $(BUILD)/verif $(BUILD)/constraints \
 	  $(BUILD)/flat $(BUILD)/scan $(BUILD)/checks $(BUILD)/views $(BUILD)/signoff-logs
 
+
+# grid study on the top's floorplan database (not a sign-off check):
+#   make ir-study IR_NAME=v14 IR_ARGS="IR_M89_RES=1e-2"
+# IR_GRID=file rebuilds the grid from that script in place of the built one
+IR_NAME ?= built
+IR_ARGS ?=
+.PHONY: ir-study
+ir-study: $(FLOW_BUILD)/sxt_top/place.done
+	mkdir -p $(BUILD)/ir-study
+	$(call orfs,sxt_top,$(TOP_SDC)) run RUN_SCRIPT=$(CURDIR)/scripts/ir_grid_study.tcl \
+	  LOG_DIR=$(abspath $(BUILD))/ir-study RUN_LOG_NAME_STEM=$(IR_NAME) NUM_CORES=1 \
+	  IR_DB=$(FLOW_BUILD)/sxt_top/results IR_OUT=$(abspath $(BUILD))/ir-study/$(IR_NAME) $(IR_ARGS)

@@ -16,9 +16,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 straps
 # The deck allows M7 up to 0.64 um wide, and 0.544 um is the widest strap in
 # the layer's width table. Each 5.4 um pitch therefore carries two straps of
-# each rail, in the order VSS VDD VSS VDD.
+# each rail, as two VSS VDD pairs half a pitch apart. The drop analysis feeds
+# each tile at the middle of its M6 pins, so the pairs are spread to keep
+# every point of a pin within about 1 um of a strap of its rail.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 1.8
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 3.288
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 4.5
 
 # bump straps
 # VDD pads of 16 um sit on a 50 um grid centred at 25 um from the die's
@@ -26,22 +28,24 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 
 # deck allows M8 and M9 straps up to 2 um wide with 1 um between them. Under
 # every pad column M9 runs seven 2 um straps of the pad's rail at a 3 um
 # pitch, so that the feed points 6 um either side of the pad centre lie on a
-# strap. M8 alternates VDD and VSS straps every 5 um, so that every pad row
-# has its own rail's M8 strap through the pad centres. pdngen centres the
+# strap. M8 alternates VSS and VDD straps at the deck's limits, 2 um wide and
+# 1 um apart, so that every pad has two or three M8 straps of its own rail
+# under it, and the last strap ends inside the core. pdngen centres the
 # first strap of a set at the core's corner plus its offset.
 set core [[ord::get_db_block] getCoreArea]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $micron}]
 set core_y [expr {double([$core yMin]) / $micron}]
 
-# One stripe set holds each column's seven straps. As separate sets, pdngen
-# cuts away every strap closer than about 2 um to a strap of another set.
+# One stripe set holds each column's seven straps, and one both rails of M8.
+# As separate sets, pdngen cuts away every strap closer than about 2 um to a
+# strap of another set.
 add_pdn_stripe -grid top -layer M9 -nets [lrepeat 7 VDD] -width 2.0 -spacing 1.0 -pitch 50.0 \
   -offset [expr {25.0 - 9.0 - $core_x}]
 add_pdn_stripe -grid top -layer M9 -nets [lrepeat 7 VSS] -width 2.0 -spacing 1.0 -pitch 50.0 \
   -offset [expr {50.0 - 9.0 - $core_x}]
-add_pdn_stripe -grid top -layer M8 -nets VDD -width 2.0 -pitch 10.0 -offset [expr {5.0 - $core_y}]
-add_pdn_stripe -grid top -layer M8 -nets VSS -width 2.0 -pitch 10.0 -offset [expr {10.0 - $core_y}]
+add_pdn_stripe -grid top -layer M8 -nets {VSS VDD} -width 2.0 -spacing 1.0 -pitch 6.0 \
+  -offset [expr {3.0 - $core_y}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
