@@ -9,6 +9,3 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                     DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
                     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
                     FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-
-# wide wires on the near-critical spine hops, set before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_wires.tcl
