@@ -75,14 +75,10 @@ proc ::trunk_branch { name net x to_x } {
   set step [expr {120 * $::trunk_micron}]
   set count [expr {int(abs($to_x - $x) / $step)}]
   for { set index 1 } { $index <= $count } { incr index } {
-    lappend ::trunk_wires $net
     set at [expr {$x + ($to_x - $x) * $index / ($count + 1)}]
     set net [::trunk_buffer ${name}_repeater_$index BUFx12_ASAP7_75t_L $net $at $::trunk_spine_y]
   }
-  lappend ::trunk_wires $net
-  set node [::trunk_buffer $name BUFx12_ASAP7_75t_L $net $to_x $::trunk_spine_y]
-  lappend ::trunk_wires $node
-  return $node
+  return [::trunk_buffer $name BUFx12_ASAP7_75t_L $net $to_x $::trunk_spine_y]
 }
 
 # returns {stretch net} for each tap position below net, which is driven at x
@@ -101,7 +97,6 @@ proc ::trunk_tree { name net x stretches } {
 
 set ::trunk_taps {}
 set ::trunk_tile_pins {}
-set ::trunk_wires {}
 set tree_nets {}
 foreach clock {clk_core clk_fabric} {
   set port_net [[$block findBTerm $clock] getNet]
@@ -140,17 +135,6 @@ foreach clock {clk_core clk_fabric} {
   }
   utl::info FLW 983 "$clock: [llength [dict keys $sinks]] stretches with sinks,\
     [llength [$port_net getITerms]] pins left on the port net."
-}
-
-# trunk wires
-# Along the spine the trunk's repeater stages extracted 58 to 112 ps each
-# against 58 to 82 ps at global route, unevenly between the halves, so the
-# egress registers ran 77 ps ahead of the clk_fabric port mean (run r17).
-# Double width halves the wire resistance and double spacing keeps the
-# spine's signals off the trunk.
-create_ndr -name trunk_ndr -spacing { M1:M9 *2 } -width { M1:M9 *2 }
-foreach net [lsort -unique $::trunk_wires] {
-  assign_ndr -ndr trunk_ndr -net [$net getName]
 }
 
 # clock gates below the taps need trees of their own
