@@ -709,6 +709,9 @@ run r15 that are not listed here were closed by run r17.
      - r17
    * - both
      - ECO round
-     - stops on a pin without access point (DRT-1231) at both levels and is
-       discarded, so no miss was repaired after routing
-     - r15, r16, r17
+     - stopped on a pin without access point (DRT-1231) at both levels in
+       r15 to r17 and was discarded. The tile's round was applied in r18 and
+       r19 (routed clean at once) and in r20, where its routing now runs in
+       sessions of its own and the second attempt, with the stopping cell's
+       nets unrouted too, routed clean. The top's round has not run since.
+     - r15 to r17; tile r18 to r20

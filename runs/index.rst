@@ -222,6 +222,26 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - DRC clean; clock port skew 60.8 ps, one clock pin 64.4 ps
      -
+   * - r19
+     - c9552e4 (make signoff, clean clone)
+     - tile, top
+     - tile as r18; top to global route (reset ports -30.6 ps), detailed route stopped after five passes on Rect Only markers of the wide wires
+     - tile -6.6; top -30.6 (global route)
+     -
+     - tile -2.2
+     - 0
+     - tile DRC clean; top not routed
+     -
+   * - r20
+     - 153012e (tile stages and checks, clean clone)
+     - tile
+     - routed, ECO round applied on its second routing attempt after DRT-1231, tile sign-off
+     - tile -37.8
+     -
+     - tile -0.2
+     - 0
+     - DRC clean; port skew and clock slew pass
+     -
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -231,10 +251,13 @@ Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r13_tile_closure_build.rst``, ``r14_top_closure_trials.rst``,
 ``r15_release_build.rst``, ``r16_eco_trials.rst``,
 ``r17_release_build.rst``. Run r18 (the tile only) is recorded as
-the tile build r18.
-Sign-off's recorded figures are in ``signoff.csv``, the routed tile's
-picture of r17 in ``sxt_tile_final.png`` and the west end of the routed top
-in ``sxt_top_final_west.png``.
+the tile build r18, run r19 as "r19: both levels from a clean clone of
+c9552e4" and run r20 as "r20: the tile with port registers balanced on the
+tree and the ECO retry".
+Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r20,
+the top's from r17), the routed tile's picture of r20 in
+``sxt_tile_final.png``, the placed top of r19 in ``sxt_top_placed.png`` and
+the west end of r17's routed top in ``sxt_top_final_west.png``.
 
 Function runs on commit 1b29100 (``signoff run --only
 lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):

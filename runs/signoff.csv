@@ -1,16 +1,16 @@
 name,figure,value
-sxt_tile,cell_area_um2,6518.5
+sxt_tile,cell_area_um2,6602.76
 sxt_tile,core_area_um2,24984.3
 sxt_tile,die_area_um2,25672
 sxt_tile,excepted_endpoints,0
 sxt_tile,exceptions,1
-sxt_tile,hold_slack_ns,-0.013563
+sxt_tile,hold_slack_ns,-0.000179
 sxt_tile,period_ns,0.943
-sxt_tile,power_mw,81.3102
-sxt_tile,setup_slack_ns,-0.021354
-sxt_tile,synth_cells,42372
-sxt_tile,timed_endpoints,31766
-sxt_tile,wire_length_um,351419
+sxt_tile,power_mw,81.556
+sxt_tile,setup_slack_ns,-0.037836
+sxt_tile,synth_cells,42541
+sxt_tile,timed_endpoints,31850
+sxt_tile,wire_length_um,363213
 sxt_top,bench_residues_per_kcycle,1000
 sxt_top,cell_area_um2,3057.82
 sxt_top,core_area_um2,239822

@@ -24,25 +24,34 @@ Release 1.0 is run r17: one `make signoff` from a fresh clone of commit
 The SRAMs have typical-only timing views, derated 10%, so every timing
 figure that touches them is an estimate.
 
-| Target (requirements) | Measured in r17 | r15 |
+Since then, run r19 (`make signoff` from a fresh clone of c9552e4) rebuilt
+the tile with the results of r18 and took the top to global routing, where
+its detailed routing did not converge on the wide wires of the spine and
+clock trunks and was stopped. Run r20 (the tile's stages and checks from a
+fresh clone of 153012e) built the tile with its port registers balanced on
+the clock tree and an ECO round that routed on its second attempt. The third
+column gives their figures; nothing after r17 has been through a release
+run.
+
+| Target (requirements) | Measured in r17 | Since r17: r20 (tile), r19 (top) |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile -51.7 ps, top -278.1 ps, flat -417.8 ps |
-| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | -64.5 ps |
-| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile -16.6 ps, top -36.8 ps |
-| Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | |
-| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 |
-| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 |
-| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | none |
-| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 5 |
-| SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | 0.66% of the block's |
-| Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 53.3% |
-| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | 243,369 um2 |
-| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | |
-| Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91%, top 1.82% |
-| Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | 658.3 mW |
-| About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | 354,146 |
-| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile: slack, record; top: DRC, slack, clocks, electrical, goals, record |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile -37.8 ps (r20, 3 endpoints: the shift enable into group 8's clock gate; -29.0 ps on the `rec_valid` output); top not routed in r19 (at global route only the reset ports miss, -30.6 ps, every register path passes) |
+| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | r19 global route: +11.9 ps on the egress FIFO's read registers; not routed |
+| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile -0.2 ps (r20, one input port path); top not routed |
+| Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | unchanged |
+| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 (r19's top bench) |
+| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 seeds, all equal (r19) |
+| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | not run on r19 (no final top netlist) |
+| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 5 cycles, 242 stalls (r19) |
+| SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | not run on r19 |
+| Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 54.0% routed (r20, floorplan check), die unchanged |
+| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | unchanged (r19's floorplan) |
+| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | tile: routing check passes (r20) |
+| Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | tile: shift simulation passes (r20) |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91% (VSS) and 0.87% (VDD) (r20); top: grid study on r19's floorplan, 2.42%/2.33% as built, 1.61%/1.62% with the grid of e32a23c (not yet built) |
+| Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | tile 81.6 mW (r20); top not routed |
+| About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | tile 42,541 (r20) |
+| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile OPEN (r20): 26 passed, setup and hold open, port skew and clock slew now pass; top: not run (r19's detailed route did not converge) |
 
 The design is not signed off. `signoff run --release` fails at both levels,
 and every miss stands in `signoff/pending` with its figure and cause.
@@ -73,7 +82,10 @@ a time; OpenROAD at 8 threads, sign-off at 8 cores, flat timing at 2).
 `build/signoff-logs/summary.txt` lists each step with its result and wall
 time. In r17 the build took 96 minutes for the tile (48 of them detailed
 routing, 29 an ECO round that was discarded) and 100 for the top (36 and
-25), and the checks after it 55 minutes; the whole run took 4 hours 13 minutes. `make views` writes the hand-off views of both
+25), and the checks after it 55 minutes; the whole run took 4 hours 13 minutes. In r19 the tile took 110 minutes (51 detailed routing, 38 an applied ECO
+round); in r20, on a machine shared with r19's top, 164 (57 and 80, the
+round's first routing session stopping on DRT-1231 and its second routing
+clean). `make views` writes the hand-off views of both
 levels to `build/views/` (see the integration notes). `make model`
 regenerates the test cases from the reference model.
 
@@ -100,7 +112,7 @@ time into `build/platform` without the withdrawn shape.
 
 ## Status
 
-Release 1.0 is run r17 (`runs/r17_release_build.rst`). RTL freeze stands
+Release 1.0 is run r17 (the run record "r17: the release build" under `runs/`). RTL freeze stands
 with the RTL of commit 1acaa16, changed since for three reasons from the
 reports: the assertions wait for their own reset (simulation only), the
 egress side's fabric-ready level is synchronized at the east end and carried
@@ -113,21 +125,39 @@ the west end (-278.1 ps in r15), the configuration bus to tile 7, the top's
 hold between registers, the `scan_out` port registers' skew, and the top
 grid's M7 and M9 straps beyond the deck's maximum widths (the top's DRC is clean).
 
-Open, each in `signoff/pending` with its figure and cause:
+Since r17: the tile's newest-word enable comes from register copies of the
+shift enable (af0e519); the tile's port registers are balanced on the clock
+tree and registers left on branch nets get leaves of their own (c2994b4,
+r20: port skew and clock slew pass); the ECO stage routes in sessions of its
+own and recovers from DRT-1231 (153012e, r20: applied on its second
+attempt); the top's grid is rebuilt for IR drop (e32a23c, studied on r19's
+floorplan, not yet built); the top's wide-wire rules of r19 are reverted.
+The top has not been routed since r17.
 
-- Tile setup -21.4 ps: one register decodes the enable of the 104
-  newest-word copy bits across the tile; the enable needs copies of its own.
-- Tile hold -13.6 ps at FF and one slew pin, and the top's 76 slew pins.
-  Both levels' ECO rounds repaired these on their own extraction but
-  stopped on a pin without access point (DRT-1231) and were discarded.
+Open, each in `signoff/pending` with its figure and cause (tile rows from
+r20, top rows from r17):
+
+- Tile setup -37.8 ps on the enable of group 8's shift clock gate and
+  -29.0 ps on the `rec_valid` output, both new in r20 and their change
+  from r19 (-6.6 ps) not yet read; tile hold -0.2 ps on one input port path.
+- The top's wire rules: with double width and spacing on the spine's
+  near-critical nets and the clock trunks, r19's detailed routing stopped
+  with Rect Only markers on 95 wide nets that the router did not clear, and
+  a trial with spacing alone crashed global-route repair (ODB-0445). Both
+  rules are reverted (83ba0a8, feaef61), so the top routes as in r17, and
+  the reset ports and the `clk_fabric` trunk need another fix.
 - The reset ports: `rst_fabric_n` and `rst_core_n` reach the east end's
-  synchronizers 121.5 and 21.1 ps past the one-period bound, since the raw
+  synchronizers past the one-period bound (r17: -121.5 and -21.1 ps routed;
+  r19 at global route -8.0 and -30.6 ps with the wide rule, now reverted), since the raw
   port nets cross the 1.3 mm strip. Synchronizing at the west end and
   carrying the released level east in registers of each domain is the
   structural fix; it changes the architecture and needs its review.
-- The egress side on `clk_fabric`: its read registers are clocked 77 ps
-  ahead of the port mean (port skew, output hold -18.2 ps on 20 outputs),
-  and `out_ready` misses them by 41.9 ps.
-- The top's IR drop (2.39% against 2.0%) after the straps were narrowed.
+- The egress side on `clk_fabric` (r17: read registers 77 ps ahead of the
+  port mean, output hold -18.2 ps, `out_ready` -41.9 ps); r19 passed these
+  at global route with the trunk rule, now reverted.
+- The top's 76 slew pins (r17), for the top's ECO round, which can now
+  recover from DRT-1231.
+- The top's IR drop (2.39% against 2.0% in r17); the new grid reads 1.61%
+  in the study and waits for a routed build and DRC.
 - The locked goal `height_um` names a figure that sign-off does not report
   (it reports `die_height_um`, 180.0 um).
