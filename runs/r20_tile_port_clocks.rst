@@ -61,8 +61,16 @@ group 8's shift clock gate misses by 37.8 ps: ``u_input/head_valid``,
 clocked at 426 ps, drives the decoded shift, whose last buffer takes 141 ps
 for 34 loads, into a gate clocked at 191 ps from a tap beside the root. The
 ``rec_valid`` output misses by 29.0 ps, its register clocked 12 ps after the
-port mean. Neither register sits on a leaf that the port balance moved, so
-the change from r19 is not yet explained; both are listed as pending. Hold
+port mean. Neither register sits on a leaf that the port balance moved. The
+same paths were timed on the final databases of r19 and r20 with each
+run's sign-off parasitics at SS: the gate's enable had +55.4 ps in r19, with
+its clocks within 7 ps and its data 96 ps later in r20, 72 ps of it on the
+repeater ``wire6583`` (34 loads and 38 fF in both, 69 ps against 141 ps)
+and 42 ps on ``_0822_``, which drives 12.8 fF against 2.3 fF. On
+``rec_valid`` the register is clocked 6 ps later and the repeater
+``load_slew6758`` takes 101 ps against 75 ps. The cells and loads are
+alike, so the difference lies in how these nets were placed and routed in
+this build, which is not yet read; both misses are listed as pending. Hold
 is -0.2 ps on one input port path (r19: -2.2 ps).
 
 The tile's own checks passed: scan shift and its bad input, reset X,

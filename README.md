@@ -138,8 +138,10 @@ Open, each in `signoff/pending` with its figure and cause (tile rows from
 r20, top rows from r17):
 
 - Tile setup -37.8 ps on the enable of group 8's shift clock gate and
-  -29.0 ps on the `rec_valid` output, both new in r20 and their change
-  from r19 (-6.6 ps) not yet read; tile hold -0.2 ps on one input port path.
+  -29.0 ps on the `rec_valid` output, both new in r20: against r19 the same
+  cells' repeaters on these nets take 72 and 26 ps longer, so the nets were
+  placed or routed differently; why is not yet read. Tile hold -0.2 ps on
+  one input port path.
 - The top's wire rules: with double width and spacing on the spine's
   near-critical nets and the clock trunks, r19's detailed routing stopped
   with Rect Only markers on 95 wide nets that the router did not clear, and
