@@ -87,7 +87,9 @@ round); in r20, on a machine shared with r19's top, 164 (57 and 80, the
 round's first routing session stopping on DRT-1231 and its second routing
 clean). `make views` writes the hand-off views of both
 levels to `build/views/` (see the integration notes). `make model`
-regenerates the test cases from the reference model.
+regenerates the test cases from the reference model. `make ir-study` runs the
+grid study on the top's floorplan database (a study of grid variants, not
+sign-off's IR check).
 
 Required tools, all on PATH: `signoff` (the project's sign-off command; only
 its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
