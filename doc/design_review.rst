@@ -14,7 +14,9 @@ mid-strip and configuration stages, the clock balance on the tiles' mean
 register arrival, and repair that keeps the spine's repeaters. Cases R28 to
 R34 came from a review of the fix for R22, in which the east end takes both
 resets from the west end's synchronizers. Case R35 came from the routed top
-of r22. Every fix is in the plan or in the interface chapter.
+of r22, and cases R36 to R40 from a review of its fix, the stall relay,
+against the requirements and the plan alone. Every fix is in the plan or in
+the interface chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
 .. list-table::
@@ -194,15 +196,14 @@ The cases whose evidence is the routed top stay open until the release run.
      - Fixed in the plan (Skid FIFO). The RTL decodes the skid FIFO's mark
        without a register, registers the flag and seed FIFO requests in
        ``sxt_group_merge`` and ``sxt_seed_fifo``, and ORs them with the
-       guard terms in ``sxt_tile``, giving 4, 5 and at most 6 cycles. One
-       spare cycle remains, and one register at most. Open for the guard's
-       path, which the stall bench does not watch.
+       guard terms in ``sxt_tile``, giving 4, 5 and at most 6 cycles. The
+       stall relay of R35 took the spare cycle, giving 5, 6 and at most 7.
+       The stall bench watches the age guards since R36.
      - ``scripts/check_stall_bound.sh`` over every top bench run,
-       ``workload`` and ``egress_hold`` among them: 5 cycles against 7 over
-       242 stalls. The guard's trip is not yet probed, and a probe from its
-       distance condition to the first cycle without a launch closes the
-       case. Assertion ``stall_holds_broadcast`` on each tile's
-       ``stall_req``.
+       ``workload`` and ``egress_hold`` among them: 6 cycles against 7 over
+       312 stalls with the relay, the age guards included (before the relay:
+       5 cycles over 242 stalls, guards not watched). Assertion
+       ``stall_holds_broadcast`` on each tile's ``stall_req``.
    * - R17
      - The reset of the new synchronizer and spine registers is not stated.
        Reset to not-ready they would hold the core in reset for good, and
@@ -434,13 +435,75 @@ The cases whose evidence is the routed top stay open until the release run.
        the routed top of r22 its data takes 846 ps and the launching tap is
        clocked 65 ps after the west end's, which misses by 202.6 ps at SS.
      - high
-     - Open. Moving the stage or skewing a tap recovers at most about
-       100 ps, since the hops into the stage and out of the west end have
-       about 100 and 65 ps to spare. A pipeline register on the hop adds a
-       cycle to the stall loop (5 of the 7 allowed were measured), which
-       needs its own review of the stall bound and the tiles' skid room.
+     - Fixed in the plan (Strip, Skid FIFO). Moving the stage or skewing a
+       tap recovers at most about 100 ps, since the hops into the stage and
+       out of the west end have about 100 and 65 ps to spare. The relay
+       register ``u_stall.relay_stall`` holds the OR of the mid-strip stage
+       in the configuration bus's west guide (about 357 um), which splits
+       the hop into about 400 um and 330 um. The stall loop becomes five
+       cycles from the skid FIFO's mark, six from the flag and seed FIFOs
+       and at most seven from the age guard, and the skid FIFO still keeps
+       one spare entry (15 of 16). Driving the source from the relay itself,
+       which keeps four cycles, was not taken, because the collector's path
+       into the source had only 65 ps to spare with a short wire.
      - Sign-off on the routed top of r22: -202.6 ps at SS, -37.9 ps at
-       TT, the only setup miss at the top.
+       TT, the only setup miss at the top. The stall bench with the relay:
+       6 cycles against 7, skid FIFO peak 11 entries. Open until a routed
+       top with the relay.
+   * - R36
+     - The stall bench watched the skid, flag and seed FIFOs but not the age
+       guards, whose path is the only one that the relay leaves with no
+       spare cycle.
+     - medium
+     - Fixed in the bench. It watches every age guard's trip in each tile
+       and reports the skid FIFO's peak entry count.
+     - ``scripts/check_stall_bound.sh``: the age guards trip in the runs
+       ``dense`` and ``egress_hold``, 6 cycles at most. A copy of the bench
+       that shows the source the stall 2 cycles late measures 8 and fails.
+   * - R37
+     - The plan's skid FIFO count took the source's launch register twice.
+       Residues launched at edges -2 to 4 after the condition arrive, 7 and
+       not 8, and the guard's safe range of *g* followed the same count and
+       a word count that overstated the advance by one at multiples of 12.
+     - low
+     - Fixed in the plan (Skid FIFO, Window age guard): 15 of 16 entries,
+       25 residues and 3 words after a trip, safe for *g* up to 61.
+     - Arithmetic in the plan. The stall bench's skid FIFO peak (11) does
+       not reach the bound, since no run freezes an array while the stall
+       is on its way.
+   * - R38
+     - Two other westward or eastward hops of about 722 um stay in one
+       cycle: the broadcast from the source to the mid-strip stage, and the
+       egress ready level from the mid-strip stage to the west end. The
+       timing table gave the broadcast about 620 um a hop.
+     - medium
+     - Fixed in the plan (Strip, timing table). Both carry one register bit
+       with no logic, where the stall hop also had the OR of eight and a
+       late launching tap.
+     - Run r22: no setup miss at sign-off on either; the flow's own
+       extraction reads +66.4 ps on the broadcast hop and +76.2 ps on the
+       egress ready hop at SS.
+   * - R39
+     - After a stall from the skid FIFO's mark clears, the restart takes
+       eight cycles against the seven residues held, so each such stall
+       costs the array one cycle more than before.
+     - low
+     - Stated in the plan (Skid FIFO). Stalls from the skid FIFO's mark are
+       rare on the background workload.
+     - Top bench ``workload`` with the relay: 1,000 residues per kilocycle
+       (goal 990).
+   * - R40
+     - The plan did not say where the relay is held, whether the stall
+       stops delimiters and pass start symbols as it does residues, or how
+       the relay is reset. Without a guide, the placer would pull the relay
+       towards its eight inputs at mid-strip and restore the long hop.
+     - low
+     - Fixed in the plan (Strip, Skid FIFO) and in the flow: the relay is
+       in the configuration west stage's guide, the source holds every
+       symbol kind on a stall, and the relay is reset with the stall
+       pipeline from the mid-strip core reset register.
+     - The routed top's placement of ``u_stall/relay_stall`` (open until a
+       routed top with the relay).
 
 The review of the egress ready change found no fault in the new hops of the
 ready level (about 515 ps in the 915 ps left after uncertainty), the Gray

@@ -463,9 +463,9 @@ holds them in its skid FIFO and raises ``stall_req`` while the skid FIFO holds
 ``SEED_FIFO_HIGH_WATER`` or more seeds, or while its age guard is tripped (the
 plan gives the guard's rule). ``stall_req`` follows the skid FIFO condition by
 one cycle and the others by at most three. The top then launches nothing from
-the fourth cycle after ``stall_req`` rises, and every residue already launched
+the fifth cycle after ``stall_req`` rises, and every residue already launched
 reaches the tile. Through the same pipeline, the top resumes launching in the
-fourth cycle after the last tile's ``stall_req`` falls.
+fifth cycle after the last tile's ``stall_req`` falls.
 
 The array shifts when a residue is present at the skid FIFO output and no flag
 FIFO is full. A drain marker passes through the skid FIFO like a residue; the
@@ -647,7 +647,7 @@ Ordering and conflicts
      - every record of a pass leaves before its pass end word, and that word
        before any record of the next pass
    * - stall requests of several tiles
-     - ORed; the broadcast holds from the fourth cycle after the first
+     - ORed; the broadcast holds from the fifth cycle after the first
    * - egress share among tiles under load
      - each tile gets one eighth: stage *k* of the record chain grants its
        upstream input *k* times for each grant of its own tile

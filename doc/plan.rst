@@ -49,7 +49,7 @@ package ``sxt_pkg`` holds every named item under its name.
      - 16 entries, stall at 8 or more
      - Skid FIFO
    * - stall loop, condition to first cycle without a launch
-     - 4 cycles (7 allowed)
+     - 5 cycles (7 allowed)
      - Skid FIFO
    * - broadcast depth, source to skid FIFO
      - 3 register stages
@@ -603,11 +603,26 @@ configuration bus (77 bits), one record bus, and the reset, scan and test
 nets. The 12 um spine gives 250 tracks on M4 (48 nm pitch) and
 187 on M6 (64 nm), so the signals take under half of the tracks and leave
 room for the pipeline registers, the record chain stages and the clock
-trunks. The broadcast and stall pipelines have one register stage at
-mid-strip, and so has the egress side's ready level on its way west. The
-stall stage has one register for each tile (``u_stall.spine_stall``). The
-broadcast and stall ports sit near the east end of each tile's south edge,
-at about 1,325 um in tile 7 and 173 um in tile 0. A placement guide 80 um
+trunks. The broadcast pipeline has one register stage at mid-strip, and so
+has the egress side's ready level on its way west. The stall pipeline has
+two. The mid-strip stage has one register for each tile
+(``u_stall.spine_stall``). The relay register (``u_stall.relay_stall``)
+holds their OR and shares the placement guide of the configuration bus's
+west stage (80 um wide, centred at about 357 um), so that the hop from
+mid-strip to the relay is about 400 um and the hop from the relay to the
+west collector about 330 um. With the OR and the whole 730 um in one cycle,
+the routed top of run r22 missed by 202.6 ps at SS. Like the rest of the
+stall pipeline, the relay has a synchronous reset from the mid-strip core
+reset register.
+
+The two single-cycle hops of about 722 um that remain carry one register
+bit each, with no logic: the broadcast from the source to the mid-strip
+stage, and the egress ready level from the mid-strip stage to the west end.
+In run r22, sign-off found no setup miss on either, and the flow's own
+extraction read +66.4 ps and +76.2 ps at SS.
+
+The broadcast and stall ports sit near the east end of each tile's south
+edge, at about 1,325 um in tile 7 and 173 um in tile 0. A placement guide 80 um
 wide holds the mid-strip stages centred between those pins, at about
 749 um, so that the hops to tiles 0 and 7 are both about 576 um, up to
 40 um more for a register placed off the centre. Each of them must fit the
@@ -629,34 +644,48 @@ Skid FIFO
 ~~~~~~~~~
 
 A tile requests a stall while its skid FIFO holds ``SKID_HIGH_WATER`` (8) or
-more entries. Drain markers and pass start symbols take entries like
-residues. The stall loop from that condition to the source is four cycles:
+more entries. Delimiters, drain markers and pass start symbols take entries
+like residues, and the stall holds each of them at the source like a
+residue, one symbol per cycle at most. The stall loop from that condition to the source is five cycles:
 
 #. the tile's stall register at its port,
 #. the spine register at mid-strip,
+#. the relay register at about 357 um,
 #. the collector at the west end,
 #. the source, which launches nothing from the next edge.
 
 Residues already launched still arrive. The broadcast has three register
 stages (the source's launch register, the spine register and the tile's port
-register), so at most 4 + 3 = 7 residues enter the skid FIFO after the
-condition first holds. With 8 entries already held, 15 of the 16 entries can
-be filled, and the spare entry is the margin. In general the FIFO holds when
-``SKID_HIGH_WATER`` + loop + broadcast depth is at most ``SKID_DEPTH``, so one
-more register in either pipeline fits and a second does not.
+register). Counting the edge at which the condition first holds as edge 0,
+the source's last launch is at edge 4 and it enters the skid FIFO at edge 7,
+so the residues launched at edges -2 to 4, at most 5 + 3 - 1 = 7, enter
+after the condition first holds. With 8 entries already held, at most 15 of
+the 16 entries are filled, and the spare entry is the margin. In general the
+FIFO holds when ``SKID_HIGH_WATER`` + loop + broadcast depth - 1 is at most
+``SKID_DEPTH``, so one more register in either pipeline would take the
+spare entry.
 
 The requirement allows seven cycles from any high-water condition to the
-hold of the broadcast. The four cycles above count from the skid FIFO, whose
+hold of the broadcast. The five cycles above count from the skid FIFO, whose
 mark is decoded from its count without a register. The flag and seed FIFOs
 register their requests once before the tile's stall register, which makes
-five cycles, and the age guard's own pipeline makes up to six (Window age
-guard). One cycle is therefore spare, and a register spent on it would also
-take the skid FIFO's spare entry (16 of 16), so the stall pipeline can take
-one more register at most and would then keep no margin. Over every run of
-the top testbench the stall bench (``scripts/check_stall_bound.sh``), which
-watches the skid, flag and seed FIFOs, measured at most five cycles. The
-high-water mark sits at half the depth, so after a stall clears the array has
-seven residues to use while the broadcast restarts.
+six cycles, and the age guard's own pipeline makes up to seven (Window age
+guard). The age guard's path therefore meets the bound with no cycle to
+spare, the flag and seed FIFOs' with one and the skid FIFO's with two. The
+stall bench (``scripts/check_stall_bound.sh``) runs every run of the top
+testbench, watches the skid, flag and seed FIFOs and every age guard, and
+measures the longest delay from a condition to the first cycle without a
+launch, which must be at most 7. It also reports the skid FIFO's peak
+entry count.
+
+The high-water mark sits at half the depth. After a stall from the skid
+FIFO's mark clears, the array has seven residues to use while the broadcast
+restarts, which takes eight cycles, so such a stall leaves the array one
+cycle without a residue, one cycle more than a loop of four cycles. After a
+stall from a flag FIFO, a seed FIFO or an age guard, the skid FIFO is
+usually empty, and the array waits for as long as the stall lasted in
+either case. The sustained workload run measures the throughput with the
+relay in place.
 
 A tile whose flag FIFO is full freezes its own array at once. Its skid FIFO
 then fills, so no hit is lost and no diagonal is skipped.
@@ -736,8 +765,8 @@ skid FIFO's 16 entries, the 7 residues of the stall loop and broadcast, and
 one residue per cycle of the guard's own pipeline (*g*) enter the array. For
 *g* up to 2 that is 25 residues, which can advance the newest word by at most
 3 words. The distance therefore stays within 120 + 3 = 123 words, 4 words
-inside the 127 that the window allows. The guard would still be safe with
-*g* up to 60. A limit of 124 would leave no margin, and it would gain only 48
+inside the 127 that the window allows. Up to 84 residues advance it by at
+most 7 words, so the guard would still be safe with *g* up to 61. A limit of 124 would leave no margin, and it would gain only 48
 cycles of queueing, so 120 is neither unsafe nor wasteful.
 
 Between capture and the trip a seed has 120 - 16 = 104 words, about 1,250
@@ -851,11 +880,12 @@ Timing budgets
      - registered in the tile next to the pin; the tile's SDC gives the
        outside 60% of the period (566 ps) and the tile 377 ps
    * - stall loop
-     - tile port register, mid-strip register, west collector, source: 4 of
-       the 7 cycles allowed
+     - tile port register, mid-strip register, relay register, west
+       collector, source: 5 of the 7 cycles allowed
    * - broadcast
-     - source, mid-strip register, tile port register: up to about 620 um
-       of spine in each hop
+     - source, mid-strip register, tile port register: about 722 um of
+       spine from the source to the mid-strip register, and up to about
+       616 um from there to a tile's port
    * - profile read
      - SRAM clock to output 218 ps in its typical-only view, derated 10% to
        240 ps, leaves about 675 ps of the 915 ps after uncertainty for the
@@ -1066,6 +1096,9 @@ rest are 25,903 cells of logic, 2,879 buffers and 128 clock gates.
      -
      - 16,378
      - 3,541
+
+The counts are those of run r03. The stall relay of review case R35 adds
+one flip-flop to the stall collector.
 
 The record chain is over half of the top. Each stage registers its tile's
 record, a skid entry and its output record, 64 bits and a valid bit each,
