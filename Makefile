@@ -233,7 +233,7 @@ own-stall:
 own-stall-bad:
 	@mkdir -p $(BUILD)/checks
 	@if STALL_BUILD=$(BUILD)/checks/stall_bad scripts/check_stall_bound.sh tests/cases/stall_bound_late.args > $(BUILD)/checks/stall_bad.log 2>&1; then \
-	  echo "check_stall_bound passed a stall seen 3 cycles late"; exit 1; fi
+	  echo "check_stall_bound passed a stall seen 2 cycles late"; exit 1; fi
 	@grep -q '^STALL_BOUND FAIL: longest stall to hold 8 core cycles' $(BUILD)/checks/stall_bad.log
 	@echo "check_stall_bound rejected tests/cases/stall_bound_late.args as expected"
 

@@ -137,7 +137,7 @@ Tile and extension unit testbenches
      - Status
    * - ``tb/sxt_tile_tb.sv``
      - One tile through its broadcast, configuration and record ports, with
-       the stall honoured from the fourth cycle after ``stall_req`` rises.
+       the stall honoured from the fifth cycle after ``stall_req`` rises.
        Checks the records of each drain against the model in free order and
        one ``cfg_ack`` for each drain marker. Runs ``workload`` (background
        sequence), ``dense`` (low complexity, must raise ``stall_req``),
@@ -188,7 +188,7 @@ asserted from time 0.
      - Where
    * - ``stall_holds_broadcast``
      - No residue is launched in a cycle in which tile *k*'s stall request
-       was high three cycles before (one assertion a tile).
+       was high four cycles before (one assertion a tile).
      - ``sxt_top``
    * - ``a_window_age``
      - A window read of word *w* happens while the newest word is at most
@@ -341,8 +341,9 @@ that it must reject.
      - ``tests/cases/reset_x_bad_tile.v``
    * - ``scripts/check_stall_bound.sh``
      - runs every top bench run in a wrapper that measures, for every tile
-       FIFO high-water mark, the core cycles until the broadcast holds;
-       fails above seven
+       FIFO high-water mark and every age guard, the core cycles until the
+       broadcast holds, and reports the skid FIFO's peak entry count; fails
+       above seven (the bad case shows the source the stall 2 cycles late)
      - ``tests/cases/stall_bound_late.args``
    * - ``scripts/check_vt_share.tcl``
      - SLVT share of the logic cells (tie cells counted, taps and fillers

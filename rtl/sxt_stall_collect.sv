@@ -8,15 +8,19 @@ module sxt_stall_collect
 );
 
   logic [TILES-1:0] spine_stall;
+  logic             relay_stall;
 
-  // one spine register per tile, then the collector at the west end
+  // one spine register per tile at mid-strip, the relay halfway to the west
+  // end, then the collector
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       spine_stall <= '0;
+      relay_stall <= 1'b0;
       stall <= 1'b0;
     end else begin
       spine_stall <= tile_stall;
-      stall <= |spine_stall;
+      relay_stall <= |spine_stall;
+      stall <= relay_stall;
     end
   end
 

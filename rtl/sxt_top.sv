@@ -526,7 +526,7 @@ module sxt_top
 
   for (genvar k = 0; k < TILES; k++) begin : g_stall_check
     stall_holds_broadcast : assert property (
-      @(posedge clk_core) disable iff (reset_west_n !== 1'b1 || !reset_seen) !($past(tile_stall[k], 3) && source_valid)
+      @(posedge clk_core) disable iff (reset_west_n !== 1'b1 || !reset_seen) !($past(tile_stall[k], 4) && source_valid)
     );
   end
 `endif

@@ -57,6 +57,7 @@ runs=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1])
 grep -qx '+test=dense' <<< "$runs" || fail "designs/sxt_top.json lists no dense run"
 figure=0
 held=0
+peak=0
 failed_runs=0
 while IFS= read -r run; do
   read -r -a args <<< "$run"
@@ -65,6 +66,9 @@ while IFS= read -r run; do
   "$build/obj/Vsxt_stall_bench" "${args[@]}" +period_ns=0.943 "${extra[@]}" < /dev/null > "$log" 2>&1 || status=$?
   run_figure=$(sed -n 's/^FIGURE stall_hold_cycles \([0-9][0-9]*\)$/\1/p' "$log")
   [ -n "$run_figure" ] || { tail -5 "$log" >&2; fail "run $run printed no FIGURE stall_hold_cycles (exit $status)"; }
+  run_peak=$(sed -n 's/^skid FIFO peak \([0-9][0-9]*\) of [0-9]* entries$/\1/p' "$log")
+  [ -n "$run_peak" ] || fail "run $run printed no skid FIFO peak"
+  [ "$run_peak" -le "$peak" ] || peak=$run_peak
   verdict=passed
   if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || grep -q 'BENCH FAIL' "$log"; then
     verdict=failed
@@ -94,4 +98,4 @@ if [ "$held" -eq 0 ]; then
   echo "STALL_BOUND FAIL: no stall met a running broadcast, so nothing was measured"
   exit 1
 fi
-echo "STALL_BOUND PASS: longest stall to hold $figure core cycles (at most $limit), $held stalls held a running broadcast"
+echo "STALL_BOUND PASS: longest stall to hold $figure core cycles (at most $limit), $held stalls held a running broadcast, skid FIFO peak $peak entries"

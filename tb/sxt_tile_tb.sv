@@ -127,7 +127,7 @@ module sxt_tile_tb;
   bit symbol_sent;
   int gap_percent;
   int ready_percent;
-  logic [3:0] stall_history;
+  logic [4:0] stall_history;
   int stall_cycles;
   int progress_cycle;
 
@@ -364,8 +364,8 @@ module sxt_tile_tb;
       end
 
       // inputs of the next cycle; the source honours the stall from the
-      // fourth cycle after stall_req rises
-      stall_history = {stall_history[2:0], stall_req === 1'b1};
+      // fifth cycle after stall_req rises
+      stall_history = {stall_history[3:0], stall_req === 1'b1};
       bcast_valid <= 1'b0;
       bcast_kind <= 2'($urandom);
       bcast_code <= 5'($urandom);
@@ -403,7 +403,7 @@ module sxt_tile_tb;
                 op_codes = {12{ops[op_index][20:16]}};
               end
             end
-            if (stall_history[3] || ($urandom % 100) < gap_percent) begin
+            if (stall_history[4] || ($urandom % 100) < gap_percent) begin
               symbol_sent = 1'b1;
             end else begin
               bcast_valid <= 1'b1;
@@ -420,7 +420,7 @@ module sxt_tile_tb;
           end
           OP_MARKER, OP_PASS_START: begin
             symbol_sent = 1'b1;
-            if (!stall_history[3]) begin
+            if (!stall_history[4]) begin
               bcast_valid <= 1'b1;
               bcast_kind <= (ops[op_index][95:88] == OP_MARKER) ? BCAST_MARKER : BCAST_PASS_START;
               waiting_ack = ops[op_index][95:88] == OP_MARKER;

@@ -53,7 +53,9 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
 # on the tiles, the stage missed tile 7 by 107 ps and met tile 0 (run r15).
 # Each half of the strip has a configuration stage of its own at its centre.
 # Placed freely, the east stage stood at x = 560 um and missed tile 7 by
-# 168 ps (run r15).
+# 168 ps (run r15). The stall relay shares the west stage's guide, which
+# splits the 730 um from mid-strip to the west collector that missed by
+# 202.6 ps in one cycle (run r22).
 proc ::spine_guide { name tiles first last pin prefixes } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set west [[[[lindex $tiles $first 1] findITerm $pin] getBBox] xMin]
@@ -66,7 +68,7 @@ proc ::spine_guide { name tiles first last pin prefixes } {
 set ordered [lsort -dictionary -index 0 $tiles]
 ::spine_guide spine_mid $ordered 0 7 bcast_valid \
   {u_bcast_valid/ u_bcast_symbol/ u_stall/spine_stall u_ack_mid/ u_pass_end_mid/ u_egress_ready_mid/ u_fabric_reset_mid/}
-::spine_guide config_west $ordered 0 3 cfg_valid {u_cfg_west_valid/ u_cfg_west_bus/}
+::spine_guide config_west $ordered 0 3 cfg_valid {u_cfg_west_valid/ u_cfg_west_bus/ u_stall/relay_stall}
 ::spine_guide config_east $ordered 4 7 cfg_valid {u_cfg_east_valid/ u_cfg_east_bus/}
 
 # ingress and egress ends
