@@ -4,10 +4,10 @@ sxt_tile,core_area_um2,24984.3
 sxt_tile,die_area_um2,25672
 sxt_tile,excepted_endpoints,0
 sxt_tile,exceptions,1
-sxt_tile,hold_slack_ns,-0.000179
+sxt_tile,hold_slack_ns,0.000572
 sxt_tile,period_ns,0.943
 sxt_tile,power_mw,81.556
-sxt_tile,setup_slack_ns,-0.037836
+sxt_tile,setup_slack_ns,0.00567
 sxt_tile,synth_cells,42541
 sxt_tile,timed_endpoints,31850
 sxt_tile,wire_length_um,363213
