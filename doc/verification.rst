@@ -54,7 +54,9 @@ sign-off's bench runs, and together they must finish within 40 s.
    * - ``dense``
      - Low-complexity sequence against matching queries, so that every stall
        source fires: skid high-water mark, full flag FIFO, seed FIFO
-       high-water mark and age guard. Checks every record and no loss.
+       high-water mark and age guard. Two runs of eight A, each after a
+       drain, leave vectors waiting in every entry of every flag FIFO while
+       the groups capture nothing. Checks every record and no loss.
      - stall bound, FIFO depths
      - passed at 192
    * - ``egress_hold``
@@ -247,8 +249,17 @@ in the record state only when ``rec_ready`` is high, so with ``scan_en`` at
 At ``ELEMENTS`` = 192 the benches pass sign-off's mutant check at both
 levels. The tile's catch 29 of 30 and 20 of 20 (CI on commit af0e519); the
 top's 27 of 30 and 19 of 20 (CI on commit 496903f, after the reset change
-for review case R22 and the reset runs that hold records at the egress). The
-survivors of the first draw were answered with the tile
+for review case R22 and the reset runs that hold records at the egress).
+The stall relay changed the top's netlist and so its draw, which then caught
+26 of 30 (CI dry run on b26428d). The new survivor 21 forced the enable of
+one flag FIFO entry's clock gate to 1 (tile 2, group 8, entry 2), so that
+the entry reloads the shared write data while it still holds a vector. The
+``dense`` run did not leave a vector waiting in that entry. Its two drained
+runs of eight A now do so in every entry of every group, and the run hangs
+on this fault. With them the draw catches 27 of 30 and 19 of 20 (sign-off's
+mutant check on b26428d with the new case), and the same fault placed on
+each of the 384 flag FIFO entry gates in turn fails the ``dense`` run in
+every case (87 with the old case). The survivors of the first draw were answered with the tile
 runs ``guard`` and ``reset``, the top run ``positions`` and the ``busy``
 checks of the extension bench. Five survivors remain. The first four change
 nothing that a port shows:

@@ -867,17 +867,30 @@ def top_dense(rng):
     for position, code in enumerate(long_query):
         profile[position][code] = 5
     plan.mode(100, 100)
-    for tile, query in enumerate(queries):
-        plan.words(model.query_packet(query, tile))
+    plan.words(model.query_packet(isolated))
     plan.words(model.profile_packet(profile))
     plan.words(model.thresholds_packet(0, 60))
     plan.words(model.pass_start_packet())
 
-    # two or three separate hits in a group each cycle fill the flag FIFOs,
-    # the array stops, the skid FIFO fills behind it and the seeds queue at
-    # the seed FIFOs' high-water mark
+    # every tile on the isolated query: two or three separate hits in a group
+    # each cycle fill the flag FIFOs, the array stops, the skid FIFO fills
+    # behind it and the seeds queue at the seed FIFOs' high-water mark
     plan.residues(random_sequence(rng, 60) + [a] * 8 + random_sequence(rng, 30)
                   + low_complexity(rng, 6, [a, a, a, c, g]))
+
+    # Two runs of eight A, each after a thresholds packet that drains the
+    # block. When a run has passed a group, its last two vectors still wait in
+    # the flag FIFO behind the merge loop while the group captures nothing, so
+    # an entry that loaded in every cycle would hand the loop an empty vector
+    # that it never finishes. A run gives every group 18 vectors, so the
+    # second run leaves its last two in the other two entries.
+    for _ in range(2):
+        plan.words(model.thresholds_packet(0, 60))
+        plan.residues([a] * 8)
+
+    for tile, query in enumerate(queries):
+        if query != isolated:
+            plan.words(model.query_packet(query, tile))
 
     # long extensions on a copy of the query
     for tile in (4, 5, 7):
