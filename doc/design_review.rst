@@ -448,8 +448,9 @@ The cases whose evidence is the routed top stay open until the release run.
        into the source had only 65 ps to spare with a short wire.
      - Sign-off on the routed top of r22: -202.6 ps at SS, -37.9 ps at
        TT, the only setup miss at the top. The stall bench with the relay:
-       6 cycles against 7, skid FIFO peak 11 entries. Open until a routed
-       top with the relay.
+       6 cycles against 7, skid FIFO peak 11 entries. Run r24, the first
+       routed top with the relay: no stall path among the setup misses at
+       any corner.
    * - R36
      - The stall bench watched the skid, flag and seed FIFOs but not the age
        guards, whose path is the only one that the relay leaves with no
@@ -502,8 +503,8 @@ The cases whose evidence is the routed top stay open until the release run.
        in the configuration west stage's guide, the source holds every
        symbol kind on a stall, and the relay is reset with the stall
        pipeline from the mid-strip core reset register.
-     - The routed top's placement of ``u_stall/relay_stall`` (open until a
-       routed top with the relay).
+     - Run r24: the relay placed at x 391.8 um, at the east edge of its
+       guide, which makes the hops about 390 and 366 um.
 
 The review of the egress ready change found no fault in the new hops of the
 ready level (about 515 ps in the 915 ps left after uncertainty), the Gray
