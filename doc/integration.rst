@@ -725,5 +725,9 @@ run r15 that are not listed here were closed by run r17.
        nets unrouted too, routed clean. The top's round was applied in r22,
        routed clean at once. The reworked round of the trial r23 also
        reroutes the rows above and below a changed cell, and routed clean at
-       once on r20's tile.
-     - r15 to r17; tile r18 to r20, r23; top r22
+       once on r20's tile. In r24 it routed the tile clean at once (sign-off's setup
+       from -37.8 ps in r20 to +5.7 ps) and the top on its second attempt
+       after DRT-1231. At the top its estimate of the long spine nets that
+       it routed again was 68 ps short: it left +10.1 ps, and sign-off read
+       -57.9 ps on the configuration bus hop.
+     - r15 to r17; tile r18 to r20, r23, r24; top r22, r24
