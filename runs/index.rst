@@ -262,6 +262,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - DRC clean; IR drop 1.60%; reset ports, port skew and output hold pass
      - 1,352.052 x 180 um
+   * - r24
+     - b26428d (``make signoff``; the tile's ECO stage and views from the same build under 19bab6a)
+     - tile, top
+     - tile: ECO round of 6fc1dea on r20's routed tile, routed at once; top: routed from synthesis with the stall relay, ECO round applied on its second attempt
+     - tile +5.7; top -57.9 (40 endpoints, the configuration bus hop)
+     - top -568
+     - tile +0.6; top +5.1
+     - 0
+     - tile SIGNOFF PASS once its pending rows and figures were rewritten; top DRC clean, stall hop and slew pass
+     - 156.384 x 164.160 um; 1,352.052 x 180 um
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -274,13 +284,14 @@ Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 the tile build r18, run r19 as "r19: both levels from a clean clone of
 c9552e4", run r20 as "r20: the tile with port registers balanced on the
 tree and the ECO retry" run r22 as "r22: both levels with the reset
-levels carried east" and the trial r23 as "r23: an ECO round for the tile's
-setup misses, on r20's database". Run r21 was a start of ``make signoff`` on d65ed19 that
-was stopped in the top's placement for r22.
-Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r20,
-the top's from r22), the routed tile's picture of r20 in
-``sxt_tile_final.png``, the placed top of r22 in ``sxt_top_placed.png`` and
-the west end of r22's routed top in ``sxt_top_final_west.png``.
+levels carried east", the trial r23 as "r23: an ECO round for the tile's
+setup misses, on r20's database" and run r24 as "r24: the reworked ECO
+stage in a build, and the stall relay". Run r21 was a start of ``make
+signoff`` on d65ed19 that was stopped in the top's placement for r22.
+Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24),
+the routed tile's picture of r24 in ``sxt_tile_final.png``, the placed top
+of r24 in ``sxt_top_placed.png`` and the west end of r24's routed top in
+``sxt_top_final_west.png``.
 
 Function runs on commit 1b29100 (``signoff run --only
 lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):

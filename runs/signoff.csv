@@ -12,16 +12,16 @@ sxt_tile,synth_cells,42541
 sxt_tile,timed_endpoints,31850
 sxt_tile,wire_length_um,363213
 sxt_top,bench_residues_per_kcycle,1000
-sxt_top,cell_area_um2,3099.17
+sxt_top,cell_area_um2,3050.03
 sxt_top,core_area_um2,239822
 sxt_top,die_area_um2,243369
 sxt_top,excepted_endpoints,644
 sxt_top,exceptions,7
-sxt_top,hold_slack_ns,0.00222
+sxt_top,hold_slack_ns,0.005057
 sxt_top,max_delays_ns,10.943
 sxt_top,period_ns,0.943
-sxt_top,power_mw,662.978
-sxt_top,setup_slack_ns,-0.202553
-sxt_top,synth_cells,16384
-sxt_top,timed_endpoints,15835
-sxt_top,wire_length_um,395725
+sxt_top,power_mw,662.999
+sxt_top,setup_slack_ns,-0.057935
+sxt_top,synth_cells,16386
+sxt_top,timed_endpoints,15839
+sxt_top,wire_length_um,391425

@@ -24,36 +24,36 @@ Release 1.0 is run r17: one `make signoff` from a fresh clone of commit
 The SRAMs have typical-only timing views, derated 10%, so every timing
 figure that touches them is an estimate.
 
-Since then, run r20 (the tile's stages and checks from a fresh clone of
-153012e) built the tile with its port registers balanced on the clock tree
-and an ECO round that routed on its second attempt. Run r22 (`make
-signoff` of e4199ea, with r20's unchanged tile stages reused) built the top
-with the reset levels carried east, the new grid and no wide-wire rules.
-The third column gives their figures; nothing after r17 has been through a
-release run.
+Since then, run r24 (`make signoff` of b26428d with an empty home) built
+the tile through the reworked ECO stage from r20's routed tile, whose
+stages up to routing were unchanged and reused, and the top from synthesis
+with the stall relay (review case R35). The third column gives its figures;
+nothing after r17 has been through a release run.
 
-| Target (requirements) | Measured in r17 | Since r17: r20 (tile), r22 (top) |
+| Target (requirements) | Measured in r17 | Since r17: r24 |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile -37.8 ps (r20, reused in r22: the shift enable into group 8's clock gate; -29.0 ps on the `rec_valid` output); top -202.6 ps (r22, 3 endpoints: the stall hop from mid-strip to the west end), the reset ports pass; flat -202.6 ps |
-| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | passes (r22) |
-| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile -0.2 ps (r20, one input port path); top +2.2 ps (r22), outputs included; flat +16.9 ps in functional mode, -12.7 ps in shift (`in_data` to the ingress port registers) |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile +5.7 ps (r24); top -57.9 ps (r24, 40 endpoints: the configuration bus hop between its two stages, with the record chain's hops and the broadcast into tile 7 a little less), the stall hop of r22 (-202.6 ps) passes with the relay; flat -69.2 ps (the broadcast into tile 7's port registers) |
+| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | passes (r24) |
+| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile +0.6 ps (r24); top +5.1 ps (r24), outputs included; flat -11.8 ps in functional mode (4 `scan_out` outputs) and -32.7 ps in shift (`in_data` to the ingress port registers), port paths that sign-off passes |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | unchanged |
-| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 (r22's top bench) |
-| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 seeds, all equal (r22) |
-| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | 8 netlists checked, none (r22) |
-| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 5 cycles, 250 stalls (r22) |
-| SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | 0.55% of the tile's cells, 4.69% of the top's, 0.80% of the block's (r22) |
-| Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 54.0% routed (r20, floorplan check), die unchanged |
-| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | unchanged (r22) |
-| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | routing check passes at both levels (r20, r22) |
-| Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | shift simulation passes on both final netlists (r22) |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91% (VSS) and 0.87% (VDD) (r20); top 1.60% with the grid of e32a23c (r22); the block's bound 2.51% |
-| Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | block 663.0 mW (r22) |
-| About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | tile 42,541 and top 16,384 synthesized cells (r22) |
-| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile OPEN (r20): 27 passed, setup and hold open; top FAIL (r22): slack (the stall hop), and pending rows with nothing left under them (drop, port skew, recovery, output hold) and record (r17 figures), all since rewritten; electrical (10 slew pins at FF), levels and goals open; 22 checks pass, among them ir, drc, lvs, routing, crossings and equiv. With the rows rewritten, the `--record` run on the same build: OPEN, 24 passed, open on slack, electrical, levels and goals |
+| Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 (r24's top bench) |
+| Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 seeds, all equal (r24) |
+| No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none | 8 netlists checked, none (r24) |
+| Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 6 cycles at most with the relay, age guards included, 312 stalls; skid FIFO peak 11 of 16 entries (r24) |
+| SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | 0.56% of the tile's cells, 1.22% of the top's, 0.60% of the block's (r24) |
+| Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 54.0% routed (r24, floorplan check), die unchanged |
+| Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | unchanged (r24) |
+| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | routing check passes at both levels (r24) |
+| Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | shift simulation passes on both final netlists (r24) |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91% (r24); top 1.60% (r24); the block's bound 2.51% |
+| Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | block 663.0 mW (r24) |
+| About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | tile 42,541 and top 16,386 synthesized cells (r24) |
+| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile PASS (r24's build, run at 6e4c896 once its three pending slack rows were removed and its slack recorded: 28 passed); in `make signoff` of b26428d its step failed on those rows and on r20's recorded setup. Top OPEN (r24's build, `--record` run at 6e4c896: 26 passed, open on slack, the configuration bus hop, and goals, the locked figure name); in `make signoff` of b26428d its step failed on a slew row with nothing left under it and on r22's recorded figures (24 passed) |
 
-The design is not signed off. `signoff run --release` fails at both levels,
-and every miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The tile passes sign-off on r24's build, and
+the top is OPEN on one setup class and on a locked figure name;
+`signoff run --release` was not run on r24. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Use
 
@@ -85,7 +85,9 @@ routing, 29 an ECO round that was discarded) and 100 for the top (36 and
 round); in r20, on a machine shared with r19's top, 164 (57 and 80, the
 round's first routing session stopping on DRT-1231 and its second routing
 clean). In r22 the top took 114 minutes (37 detailed routing, about 40 an
-applied ECO round) and the top's sign-off 46, most of it DRC. `make views` writes the hand-off views of both
+applied ECO round) and the top's sign-off 46, most of it DRC. In r24 the
+tile's ECO stage took 51 minutes (48 detailed routing) and the top 134
+(37 detailed routing, 54 an ECO round that routed on its second attempt). `make views` writes the hand-off views of both
 levels to `build/views/` (see the integration notes). `make model`
 regenerates the test cases from the reference model. `make ir-study` runs the
 grid study on the top's floorplan database (a study of grid variants, not
@@ -115,13 +117,15 @@ time into `build/platform` without the withdrawn shape.
 ## Status
 
 Release 1.0 is run r17 (the run record "r17: the release build" under `runs/`). RTL freeze stands
-with the RTL of commit 1acaa16, changed since for four reasons from the
+with the RTL of commit 1acaa16, changed since for five reasons from the
 reports: the assertions wait for their own reset (simulation only), the
 egress side's fabric-ready level is synchronized at the east end and carried
-west in core registers of its own (review rows R15 to R21), and the tile's
+west in core registers of its own (review rows R15 to R21), the tile's
 reset and newest word come from a register copy for each group and unit
-(r15's -51.7 ps reset fanout), and the east end takes both resets from the
-west end's synchronizers (r17's -121.5 ps on the reset ports, review R22).
+(r15's -51.7 ps reset fanout), the east end takes both resets from the
+west end's synchronizers (r17's -121.5 ps on the reset ports, review R22),
+and the stall pipeline has a relay register (r22's -202.6 ps on the stall
+hop, review R35).
 
 Closed in r17: the tile's reset fanout, the top's scan hop from tile 7 to
 the west end (-278.1 ps in r15), the configuration bus to tile 7, the top's
@@ -140,28 +144,32 @@ the reset ports, the `clk_fabric` port skew and the output hold pass); the
 top bench checks each port's close per reset with records held at the
 egress (496903f); the ECO stage reads the project SDC on the routed layout,
 estimates the nets it changes and repairs setup with 10 ps to spare
-(trial r23).
+(6fc1dea, r24: the tile passes sign-off); the stall pipeline has a relay
+register between mid-strip and the west end (b26428d, review cases R35 to
+R40, r24: the stall hop passes, the loop takes 6 of the 7 cycles).
 
-Open, each in `signoff/pending` with its figure and cause (tile rows from
-r20, top rows from r22):
+Open, each in `signoff/pending` with its figure and cause (r24):
 
-- Top setup -202.6 ps on the stall hop from the mid-strip stage to the
-  west end: 846 ps of data over about 730 um, launched from a tap whose
-  registers are clocked 65 ps after the west end's. It needs a pipeline
-  register of its own, which adds a cycle to the stall loop and needs a
-  review first. A post-route tap balance was tried on r22 and not adopted
-  (93 failing endpoints in place of 3).
-- Tile setup -37.8 ps on the enable of group 8's shift clock gate and
-  -29.0 ps on the `rec_valid` output, both new in r20, where global routing
-  put two repeater nets on M3 in place of M5 and the ECO round cloned a gate
-  45 um away; tile hold -0.2 ps on one input port path. The reworked ECO
-  stage (trial r23 on r20's database) reads +5.7 ps setup and +0.6 ps hold
-  in sign-off's timing. It has not yet run in a build, and its effect on
-  the top's round is not yet measured.
-- Ten slew pins at FF on tile 2's record chain stage (324.2 ps against
-  320 ps).
-- Flat timing: shift hold -12.7 ps at FF from `in_data` to the ingress port
-  registers.
+- Top setup -57.9 ps at SS on 40 endpoints, mainly the configuration bus
+  hop from its west stage to its east stage (about 660 um, with the launch
+  and capture taps 198 ps apart at SS after pessimism removal). The ECO
+  round entered at -97.3 ps and left +10.1 ps on its own estimate, and the
+  long spine nets that it routed again came out slower. The record chain's
+  hops, the broadcast into tile 7 and the source's broadcast valid miss
+  by 12.5 ps or less.
+- Flat timing: setup -69.2 ps at SS on the broadcast into tile 7's port
+  registers, which sign-off times against the tile's view; hold at FF on
+  port paths that sign-off passes, -11.8 ps on four `scan_out` outputs in
+  functional mode and -32.7 ps from `in_data` to the ingress port registers
+  in shift. The flat run's port budgets refer to another register than
+  sign-off's.
+- The tile's hold margin is 0.6 ps. Flat timing reads the tiles' own paths
+  at the same +0.6 ps at FF inside the top in r24, so no margin is left
+  for a tile build whose hold reads worse inside the top.
+- `make signoff` of b26428d ends with both sign-off steps failed, on pending
+  rows with nothing left under them and on the recorded figures. The rows
+  and figures were rewritten from r24 (b6d0bb4 and later), and the sign-off
+  runs on r24's build after that are in the run record.
 - The flow's stage stamps hold its command line with absolute paths, so a
   build folder moved to another place redoes its stages.
 - The locked goal `height_um` names a figure that sign-off does not report
