@@ -62,6 +62,13 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 global_route -start_incremental
+
+# a level's own edits on the routed parasitics ahead of repair, such as the
+# top's clock taps (ECO_CLOCK_TCL); the cells that it adds or resizes count
+# as changed, so their nets are routed again with the rest
+if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne "" } {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_design_helper
 
 # setup is repaired with 10 ps to spare. Sign-off read r20's repaired
@@ -180,6 +187,12 @@ foreach inst $changed {
   }
 }
 
+# nets that a level's own edits name, such as those left by a removed cell
+if { [info exists ::eco_reroute_nets] } {
+  foreach net $::eco_reroute_nets {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
