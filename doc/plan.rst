@@ -200,6 +200,17 @@ FIFO is written at most once per core cycle and read once per fabric cycle.
 Its 8 entries cover the pointer round trip through the two-flop synchronizers
 (about three cycles of each clock), so a burst of records streams at the
 fabric rate.
+The packer takes the egress FIFO's full flag from a register of the FIFO's
+write side (``wr_full``), which holds the level after the cycle's write
+against the read pointer as synchronized in that cycle. A read that the next
+cycle sees can only lower the level, so the flag is high whenever eight
+words are held (assertion ``full_flag_safe``), and a freed entry is seen one
+core cycle after the level shows it. The round trip then takes about four
+core and three fabric cycles, 7.5 ns, within the 10 ns that eight entries
+last at the fabric rate. In run r25 the flag was the level's compare, and
+the ready of the last record chain stage passed the read pointer's Gray
+decode, the compare and the packer before its 128 register enables under
+tile 7, about 920 ps of data at SS against the 943 ps period.
 
 Clocks and modes
 ----------------

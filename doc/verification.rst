@@ -220,6 +220,10 @@ asserted from time 0.
    * - ``write_when_full``
      - An asynchronous FIFO is never written with eight words held.
      - ``sxt_async_fifo``
+   * - ``full_flag_safe``
+     - An asynchronous FIFO's registered full flag is high whenever eight
+       words are held.
+     - ``sxt_async_fifo``
    * - ``no_full_write``
      - A group's flag FIFO is never written full.
      - ``sxt_group_merge``

@@ -7,6 +7,7 @@ module sxt_async_fifo #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic [3:0]       wr_level,
+  output logic             wr_full,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -65,6 +66,20 @@ module sxt_async_fifo #(
   );
 
   assign wr_level = wr_count - from_gray(rd_gray_sync);
+
+  // registered full flag: the level after this cycle's write, against the
+  // read pointer as synchronized now. A read seen in the next cycle can only
+  // lower the level, so the flag is never low with eight words held, and it
+  // releases a freed entry one write cycle after wr_level does. The flag
+  // starts at a register, so a writer's ready does not pass the Gray decode
+  // and the level compare.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_full <= 1'b0;
+    end else begin
+      wr_full <= (wr_level + 4'(wr_valid)) == 4'd8;
+    end
+  end
 
   // storage, one gated clock per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -133,6 +148,8 @@ module sxt_async_fifo #(
   end
 
   write_when_full : assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || !reset_seen) (!wr_valid || (wr_level != 4'd8)));
+  // the registered flag is high whenever eight words are held
+  full_flag_safe : assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || !reset_seen) ((wr_level != 4'd8) || wr_full));
 `endif
 
 endmodule

@@ -200,6 +200,7 @@ module sxt_top
     .wr_valid(ingress_write),
     .wr_data(ingress_write_data),
     .wr_level(ingress_level),
+    .wr_full(),
     .rd_clk(clk_core),
     .rd_rst_n(reset_west_n),
     .rd_open(1'b1),
@@ -455,6 +456,7 @@ module sxt_top
   logic        pack_valid;
   logic [63:0] pack_data;
   logic [3:0]  egress_level;
+  logic        egress_full;
   logic        pack_empty;
 
   sxt_spine_stage u_pass_end_mid (
@@ -480,7 +482,7 @@ module sxt_top
     .pass_end_req(east_pass_end),
     .fifo_valid(pack_valid),
     .fifo_data(pack_data),
-    .fifo_full(egress_level == 4'd8),
+    .fifo_full(egress_full),
     .empty(pack_empty)
   );
 
@@ -491,6 +493,7 @@ module sxt_top
     .wr_valid(pack_valid),
     .wr_data(pack_data),
     .wr_level(egress_level),
+    .wr_full(egress_full),
     .rd_clk(clk_fabric),
     .rd_rst_n(egress_rst_n),
     .rd_open(egress_open),
