@@ -8,3 +8,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/sxt_tile_typical.l
 
 # the tiles' layout
 export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/flow/sxt_tile/eco/results/6_final.gds
+
+# the ECO round balances the clock taps again on the routed parasitics,
+# ahead of its repair
+export ECO_CLOCK_TCL = $(FLOW_SCRIPTS)/eco_top_taps.tcl
