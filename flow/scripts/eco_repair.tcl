@@ -97,11 +97,26 @@ rename eco_design_is_routed design_is_routed
 # when their setup slack can carry it. HB1xp67 takes about 41 ps at the
 # slow corner with its input wire, and tile_number[1], whose input port
 # path repair leaves in every round, has about 100 ps.
+#
+# Inputs of a hardened block can take a larger margin
+# (ECO_BLOCK_INPUT_HOLD_MARGIN), since the block's view gives one hold value
+# for each pin without the derate inside the block. On r24's top, flat timing
+# read scan_in[2] into tile 0 at -11.3 ps at FF, where the view gave +6.4 ps.
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set hold_count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+set block_hold_margin $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
+  set block_hold_margin $::env(ECO_BLOCK_INPUT_HOLD_MARGIN)
+}
+set hold_paths [expr {$block_hold_margin > $::env(HOLD_SLACK_MARGIN) ? 400 : 100}]
+foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -endpoint_path_count 1 \
+                -slack_max [expr {max($::env(HOLD_SLACK_MARGIN), $block_hold_margin)}]] {
   set pin [get_property $path endpoint]
   if { [get_property $pin is_port] || [sta::is_clock $pin] } {
+    continue
+  }
+  set block_input [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+  if { !$block_input && [get_property $path slack] > $::env(HOLD_SLACK_MARGIN) } {
     continue
   }
   set setup [get_property $pin slack_max]

@@ -12,3 +12,7 @@ export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/flow/sxt_tile/eco/results/6_final
 # the ECO round balances the clock taps again on the routed parasitics,
 # ahead of its repair
 export ECO_CLOCK_TCL = $(FLOW_SCRIPTS)/eco_top_taps.tcl
+
+# flat timing read scan_in[2] into tile 0 17.7 ps worse at FF than the tile's
+# view (r24), so the round leaves 25 ps of hold at the tiles' inputs
+export ECO_BLOCK_INPUT_HOLD_MARGIN = 25
