@@ -548,6 +548,30 @@ The cases whose evidence is the routed top stay open until the release run.
        and their output inverters to the top's count of run r03.
      - Not yet measured: sign-off's figure for the synthesized count was not
        run on r25's build.
+   * - R44
+     - The egress FIFO's paragraph gave the pointer round trip as about
+       three cycles of each clock beside the new four core and three fabric
+       cycles.
+     - low
+     - Fixed in the plan (Units and data flow): the round trip is stated
+       once, with the registered full flag.
+     - Review of the plan text only.
+   * - R45
+     - The ingress FIFO leaves the new full flag unconnected, and with the
+       top synthesized by hierarchy one module serves both FIFOs, so the
+       ingress copy may hold a flag register and compare that drive nothing.
+     - low
+     - None: at most one flip-flop and a 4-bit compare, kept so that both
+       FIFOs stay one module.
+     - Not measured in a netlist.
+
+The review of the registered full flag found no fault at reset, with a full
+FIFO and a read arriving, with a write and a pointer update in one cycle,
+on the pass end word, on the drained flag or with the egress port closing
+under a fabric reset alone. It recomputed the round trip at 7.5 ns in the
+worst phase against the 10 ns of eight entries at the fabric rate, and a
+short simulation of the packer and the FIFO carried a word on every fabric
+cycle with crossing delays up to 1,800 ps.
 
 The review of the egress ready change found no fault in the new hops of the
 ready level (about 515 ps in the 915 ps left after uncertainty), the Gray

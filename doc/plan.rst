@@ -197,9 +197,8 @@ need not shift in step.
 The ingress carries twelve residues a word, so the source needs one word
 every 12 core cycles, about 11% of the ingress rate at 800 MHz. The egress
 FIFO is written at most once per core cycle and read once per fabric cycle.
-Its 8 entries cover the pointer round trip through the two-flop synchronizers
-(about three cycles of each clock), so a burst of records streams at the
-fabric rate.
+Its 8 entries cover the pointer round trip through the two-flop
+synchronizers, so a burst of records streams at the fabric rate.
 The packer takes the egress FIFO's full flag from a register of the FIFO's
 write side (``wr_full``), which holds the level after the cycle's write
 against the read pointer as synchronized in that cycle. A read that the next
