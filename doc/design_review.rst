@@ -17,8 +17,9 @@ resets from the west end's synchronizers. Case R35 came from the routed top
 of r22, and cases R36 to R40 from a review of its fix, the stall relay,
 against the requirements and the plan alone. Cases R41 to R43 came from the
 same kind of review of the configuration bus's middle stage, added after
-the routed top of r24. Every fix is in the plan or in
-the interface chapter.
+the routed top of r24, and cases R44 and R45 from a review of the egress
+FIFO's registered full flag, added after the routed top of r25. Every fix is
+in the plan or in the interface chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
 .. list-table::
