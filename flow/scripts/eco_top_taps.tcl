@@ -23,9 +23,9 @@ set eco_taps_tolerance 6.0
 set ::eco_taps_added 0
 set ::eco_taps_resized 0
 
-# slow-corner arrival of a rising clock at a pin, in ps
+# slow-corner arrival of a rising clock at a pin, in ps, once timing is
+# up to date
 proc ::eco_taps_arrival { pin clock } {
-  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if { ![dict exists $times $clock slow] } {
     utl::error FLW 962 "no slow-corner arrival of $clock at [get_full_name $pin]"
@@ -60,6 +60,7 @@ proc ::eco_taps_sinks { net } {
 }
 
 proc ::eco_taps_mean { pins clock } {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [::eco_taps_arrival $pin $clock]}]
@@ -105,8 +106,8 @@ proc ::eco_taps_resize { cell index } {
 proc ::eco_taps_add { inst } {
   set name [$inst getName]
   insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $::eco_taps_sizes 0]] 0] \
-    -load_pins [get_pins $name/A] -buffer_name ${name}_eco_delay_$::eco_taps_added \
-    -net_name ${name}_eco_delay_net_$::eco_taps_added
+    -load_pins [get_pins $name/A] -buffer_name eco_tap_delay_$::eco_taps_added \
+    -net_name eco_tap_delay_net_$::eco_taps_added
   incr ::eco_taps_added
 }
 
@@ -222,7 +223,7 @@ if { ![llength $tile_pins] } {
 set tile_pins [lsort -integer -index 0 $tile_pins]
 set latest 0.0
 foreach entry $tile_pins {
-  set latest [expr {max($latest, [::eco_taps_arrival [lindex $entry 2] clk_core])}]
+  set latest [expr {max($latest, [::eco_taps_mean [list [lindex $entry 2]] clk_core])}]
 }
 set spread_before {}
 set spread_after {}
@@ -239,7 +240,7 @@ utl::info FLW 968 "tile pins against the latest ([format %.1f $latest] ps): [for
 set tile_count [llength $tile_pins]
 set targets {}
 for { set k 0 } { $k < $tile_count } { incr k } {
-  dict set targets [expr {$k + 1}] [expr {[::eco_taps_arrival [lindex $tile_pins $k 2] clk_core] + $insertion}]
+  dict set targets [expr {$k + 1}] [expr {[::eco_taps_mean [list [lindex $tile_pins $k 2]] clk_core] + $insertion}]
 }
 set errors_before {}
 set errors_after {}
