@@ -480,7 +480,7 @@ port and ``scan_out`` on the east edge.
      - ``sxt_tile``
    * - channels between tiles
      - about 8 wide, at most 12
-     - power straps and repeaters only
+     - power straps only, with a placement blockage above the spine
    * - spine
      - 12 high, along the south edge under the tiles
      - broadcast, stall, configuration and reset pipelines, record chain,
@@ -623,9 +623,18 @@ holds their OR and shares the placement guide of the configuration bus's
 west stage (80 um wide, centred at about 357 um), so that the hop from
 mid-strip to the relay is about 400 um and the hop from the relay to the
 west collector about 330 um. With the OR and the whole 730 um in one cycle,
-the routed top of run r22 missed by 202.6 ps at SS. Like the rest of the
-stall pipeline, the relay has a synchronous reset from the mid-strip core
-reset register.
+the routed top of run r22 missed by 202.6 ps at SS. The mid-strip stage
+has a synchronous reset from the mid-strip core reset register
+(``u_reset_mid``, in the mid-strip guide), and the relay and the collector
+from the west end's (``u_reset_west``), which changes in the same cycle.
+With the mid-strip reset at the collector, the reset crossed about 660 um in
+one cycle and missed by 459 ps after the tree (run r27).
+
+The placer spilled crowded guides' cells and their repair buffers into the
+channels between the tiles, up to 120 um above the spine, and spine paths
+then ran up and down the channels (run r27: 495 um from ``u_empty_east``
+to ``u_drained`` took 1.1 ns of buffered wire). Each channel above the
+spine and the row above the tiles are therefore placement blockages.
 
 The two single-cycle hops of about 722 um that remain carry one register
 bit each, with no logic: the broadcast from the source to the mid-strip

@@ -289,6 +289,7 @@ module sxt_top
   sxt_stall_collect u_stall (
     .clk_core(clk_core),
     .rst_n(reset_mid_n),
+    .rst_west_n(reset_west_n),
     .tile_stall(tile_stall),
     .stall(stall)
   );

@@ -35,6 +35,28 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   incr index
 }
 
+# channels between the tiles and the row above them
+# The placer spilled the crowded guides' cells and their repair buffers into
+# the 8 um channels, up to 120 um above the spine, and spine paths then ran
+# up and down them: 495 um from u_empty_east to u_drained took 1.1 ns of
+# buffered wire, and the stall collector and the broadcast into tile 7 missed
+# by 459 ps and 216 ps after the tree (run r27). Nothing of the top's logic
+# needs them, since every tile pin faces the spine.
+set ordered_boxes [lsort -integer -index 0 [lmap entry $tiles {
+  set box [[lindex $entry 1] getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+for { set k 0 } { $k < [llength $ordered_boxes] - 1 } { incr k } {
+  lassign [lindex $ordered_boxes $k] west_min west_max tile_south tile_north
+  set east_min [lindex $ordered_boxes [expr {$k + 1}] 0]
+  odb::dbBlockage_create $block $west_max $tile_south $east_min [$core yMax]
+}
+lassign [lindex $ordered_boxes 0] first_min first_max tile_south tile_north
+set last_max [lindex $ordered_boxes end 1]
+if { $tile_north < [$core yMax] } {
+  odb::dbBlockage_create $block $first_min $tile_north $last_max [$core yMax]
+}
+
 # each tile's record chain stage in the spine under it
 set index 0
 foreach entry [lsort -dictionary -index 0 $tiles] {
@@ -71,7 +93,7 @@ proc ::spine_guide { name tiles first last pin prefixes } {
 set ordered [lsort -dictionary -index 0 $tiles]
 ::spine_guide spine_mid $ordered 0 7 bcast_valid \
   {u_bcast_valid/ u_bcast_symbol/ u_stall/spine_stall u_ack_mid/ u_pass_end_mid/ u_egress_ready_mid/ u_fabric_reset_mid/
-   u_cfg_mid_valid/ u_cfg_mid_bus/}
+   u_cfg_mid_valid/ u_cfg_mid_bus/ u_reset_mid/}
 ::spine_guide config_west $ordered 0 3 cfg_valid {u_cfg_west_valid/ u_cfg_west_bus/ u_stall/relay_stall}
 ::spine_guide config_east $ordered 4 7 cfg_valid {u_cfg_east_valid/ u_cfg_east_bus/}
 
