@@ -480,7 +480,7 @@ port and ``scan_out`` on the east edge.
      - ``sxt_tile``
    * - channels between tiles
      - about 8 wide, at most 12
-     - power straps only, with a placement blockage above the spine
+     - power straps and repeaters only
    * - spine
      - 12 high, along the south edge under the tiles
      - broadcast, stall, configuration and reset pipelines, record chain,
@@ -630,11 +630,15 @@ from the west end's (``u_reset_west``), which changes in the same cycle.
 With the mid-strip reset at the collector, the reset crossed about 660 um in
 one cycle and missed by 459 ps after the tree (run r27).
 
-The placer spilled crowded guides' cells and their repair buffers into the
+The global placer keeps every cell that no guide holds out of all guides.
+With the record chain's guides over the whole spine, the reset and drain
+registers, the glue gates and their repair buffers could only go into the
 channels between the tiles, up to 120 um above the spine, and spine paths
-then ran up and down the channels (run r27: 495 um from ``u_empty_east``
-to ``u_drained`` took 1.1 ns of buffered wire). Each channel above the
-spine and the row above the tiles are therefore placement blockages.
+ran up and down the channels (run r27: 495 um from ``u_empty_east`` to
+``u_drained`` took 1.1 ns of buffered wire, and global route overflowed in
+the channel between tiles 0 and 1). Each record chain guide therefore takes
+only the upper half of the spine, next to its tile's pins, and the lower
+half is left to the unguided logic.
 
 The two single-cycle hops of about 722 um that remain carry one register
 bit each, with no logic: the broadcast from the source to the mid-strip

@@ -35,34 +35,21 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   incr index
 }
 
-# channels between the tiles and the row above them
-# The placer spilled the crowded guides' cells and their repair buffers into
-# the 8 um channels, up to 120 um above the spine, and spine paths then ran
-# up and down them: 495 um from u_empty_east to u_drained took 1.1 ns of
-# buffered wire, and the stall collector and the broadcast into tile 7 missed
-# by 459 ps and 216 ps after the tree (run r27). Nothing of the top's logic
-# needs them, since every tile pin faces the spine.
-set ordered_boxes [lsort -integer -index 0 [lmap entry $tiles {
-  set box [[lindex $entry 1] getBBox]
-  list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-}]]
-for { set k 0 } { $k < [llength $ordered_boxes] - 1 } { incr k } {
-  lassign [lindex $ordered_boxes $k] west_min west_max tile_south tile_north
-  set east_min [lindex $ordered_boxes [expr {$k + 1}] 0]
-  odb::dbBlockage_create $block $west_max $tile_south $east_min [$core yMax]
-}
-lassign [lindex $ordered_boxes 0] first_min first_max tile_south tile_north
-set last_max [lindex $ordered_boxes end 1]
-if { $tile_north < [$core yMax] } {
-  odb::dbBlockage_create $block $first_min $tile_north $last_max [$core yMax]
-}
-
-# each tile's record chain stage in the spine under it
+# each tile's record chain stage in the upper half of the spine under it,
+# next to the tile's pins
+# The global placer keeps every cell outside a guide out of all guides, and
+# with these guides over the whole spine the top's other cells (reset and
+# drain registers, glue gates) and later their repair buffers could only go
+# into the channels between the tiles. They stood up to 120 um above the
+# spine, its nets ran up and down the channels, and global route overflowed
+# in the channel between tiles 0 and 1 (run r27). The lower half of the spine
+# is therefore left to them.
 set index 0
 foreach entry [lsort -dictionary -index 0 $tiles] {
   set box [[lindex $entry 1] getBBox]
-  ::place_guide spine_$index [list [expr {[$box xMin] / double($dbu)}] $core_south \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+  set tile_south [expr {[$box yMin] / double($dbu)}]
+  ::place_guide spine_$index [list [expr {[$box xMin] / double($dbu)}] \
+    [expr {($core_south + $tile_south) / 2}] [expr {[$box xMax] / double($dbu)}] $tile_south] \
     [list "g_tile\\\[$index\\\]."]
   incr index
 }
