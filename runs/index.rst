@@ -292,6 +292,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - slew 52 pins over at SS; DRC, IR and power not run
      - 1,352.052 x 180 um
+   * - r27
+     - ec51c06 with 197e924 and 5a025ed to d6bd4f7 pulled in (``make signoff`` from an empty build)
+     - tile, top
+     - tile routed, ECO round applied on its first attempt, sign-off PASS; top stopped in global route on congestion (GRT-0116)
+     - tile +5.7; top -456.0 after the tree (flow's estimate)
+     -
+     - tile +0.6
+     - top: 576 congested cells after 30 iterations
+     - tile clean (sign-off); top not reached
+     - tile 25,672 um2
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -308,7 +318,8 @@ levels carried east", the trial r23 as "r23: an ECO round for the tile's
 setup misses, on r20's database" and run r24 as "r24: the reworked ECO
 stage in a build, and the stall relay", and run r25 as "r25: the
 configuration bus's middle stage and the top's fitted wire parasitics", and
-run r26 as "r26: BUFx2 tap chains on the top's clock trunk". Run r21 was a start of ``make
+run r26 as "r26: BUFx2 tap chains on the top's clock trunk", and run r27
+as "r27: make signoff from an empty build". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24),
 the routed tile's picture of r24 in ``sxt_tile_final.png``, the placed top
