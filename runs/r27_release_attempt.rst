@@ -89,11 +89,15 @@ placed the same logic differently and routed.
 Fix
 ---
 
-Commit c4b094b puts a placement blockage over every channel above the
-spine and over the row above the tiles, guides ``u_reset_mid`` to
-mid-strip, and resets the stall relay and collector from the west end's
-reset stage, which changes in the same cycle as mid-strip's. Run r28 builds
-the top with it.
+Commit c4b094b guides ``u_reset_mid`` to mid-strip and resets the stall
+relay and collector from the west end's reset stage, which changes in the
+same cycle as mid-strip's. Its placement blockages over the channels
+stopped the top's global placement at its first iteration (GPL-0304, the
+placer counting every blockage into each guide's fixed area), so commit
+c18405b replaced them. The placer keeps every cell that no guide holds out
+of all guides, and the record chain's guides covered the whole spine, so
+the unguided logic had only the channels. Those guides now take the upper
+half of the spine. Run r28 builds the top with both commits.
 
 Not run
 -------
