@@ -18,8 +18,10 @@ of r22, and cases R36 to R40 from a review of its fix, the stall relay,
 against the requirements and the plan alone. Cases R41 to R43 came from the
 same kind of review of the configuration bus's middle stage, added after
 the routed top of r24, and cases R44 and R45 from a review of the egress
-FIFO's registered full flag, added after the routed top of r25. Every fix is
-in the plan or in the interface chapter.
+FIFO's registered full flag, added after the routed top of r25, and cases
+R46 to R48 from a review of the stall pipeline's reset and the record chain
+guides, added after run r27. Every fix is in the plan or in the interface
+chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
 .. list-table::
@@ -565,6 +567,38 @@ The cases whose evidence is the routed top stay open until the release run.
      - None: at most one flip-flop and a 4-bit compare, kept so that both
        FIFOs stay one module.
      - Not measured in a netlist.
+   * - R46
+     - The plan stated that every core register changes reset state in the
+       same cycle, while the tile registers its reset once more, so its
+       array, skid FIFO and units follow one cycle after the top's
+       registers.
+     - low
+     - Fixed in the plan (Reset): the tile's extra stage is stated. The
+       stall loop is unaffected, since ``stall_req`` follows the tile's
+       reset pin.
+     - Top bench, the reset and first-cycle cases (r28's commit).
+   * - R47
+     - The plan gave a 12 um spine with 250 and 187 tracks, while the
+       flow builds 12.42 um with 258 and 194.
+     - low
+     - Fixed in the plan (Strip).
+     - Review of the plan text only.
+   * - R48
+     - Guides steer global placement only, so the repair buffers placed
+       later are not held in the spine's lower half, and the east half
+       reset stage is placed freely, so its hop from the core reset
+       register is not bounded by the plan.
+     - low
+     - Stated in the plan (Strip); the routed top's timing covers both.
+     - Run r28, top timing at sign-off.
+
+The review of the stall pipeline's reset and the upper-half guides found no
+fault in the reset depth of the three stall registers, a stall in the first
+cycle after reset (5 cycles of the 7 allowed, the skid FIFO at 15 of 16),
+scan capture with the reset stages as scan flops, the area of the guides
+(185 um2 of a chain stage in 867 um2) and of the lower half (about
+6,460 um2 for about 45 unguided flip-flops, glue and repeaters), or the hop
+lengths, the relay's new reset hop being at most 368 um.
 
 The review of the registered full flag found no fault at reset, with a full
 FIFO and a read arriving, with a write and a pointer update in one cycle,

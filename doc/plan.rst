@@ -415,8 +415,11 @@ The core reset is distributed in three registered stages: the core reset
 register, one stage for each half of the strip (``u_reset_west_half`` and
 ``u_reset_east_half``), and a last stage for each end, for mid-strip and for
 each tile (``u_reset_west``, ``u_reset_mid``, ``u_reset_east`` and
-``g_reset_tile[k].u_reset``). Every core register therefore changes state in
-the same cycle, and the depth is fixed.
+``g_reset_tile[k].u_reset``). Every core register of the top therefore
+changes state in the same cycle, and the depth is fixed. The tile registers
+its reset once more for its own fanout, so its array, skid FIFO and units
+change state one cycle later than the top's registers, while its
+``stall_req`` and port registers follow the tile's reset pin directly.
 
 After release, ``in_ready`` must be high within 20 fabric cycles (25 ns). The
 worst case below counts a miss at every first synchronizer stage and every
@@ -602,7 +605,8 @@ wide, so the tile's limit is the tighter one.
 Strip
 ~~~~~
 
-The strip height is 164 um of tile, 12 um of spine and about 4 um of margin,
+The strip height is 164 um of tile, 12.42 um of spine and about 3.4 um of
+margin,
 180 um in all. The width is 28 + 8 *w* + 7 *c* + 14 um for tiles of width *w*
 and channels of width *c*. With the estimated 145 um tile and the planned
 8 um channels this is 1,258 um, an aspect ratio of 7.0, and at the 12 um limit
@@ -610,8 +614,8 @@ it is 1,286 um (7.1).
 
 About 200 signals run along the spine: the broadcast, the stall chain, the
 configuration bus (77 bits), one record bus, and the reset, scan and test
-nets. The 12 um spine gives 250 tracks on M4 (48 nm pitch) and
-187 on M6 (64 nm), so the signals take under half of the tracks and leave
+nets. The 12.42 um spine gives 258 tracks on M4 (48 nm pitch) and
+194 on M6 (64 nm), so the signals take under half of the tracks and leave
 room for the pipeline registers, the record chain stages and the clock
 trunks. Where a configuration stage feeds tiles west of itself, its output
 runs back over its input (about 185 to 317 um and 843 to 975 um), and about
@@ -638,7 +642,9 @@ ran up and down the channels (run r27: 495 um from ``u_empty_east`` to
 ``u_drained`` took 1.1 ns of buffered wire, and global route overflowed in
 the channel between tiles 0 and 1). Each record chain guide therefore takes
 only the upper half of the spine, next to its tile's pins, and the lower
-half is left to the unguided logic.
+half is left to the unguided logic. Guides steer global placement only and
+are removed before detailed placement, so the repair buffers that come
+later are legalized wherever their nets lead.
 
 The two single-cycle hops of about 722 um that remain carry one register
 bit each, with no logic: the broadcast from the source to the mid-strip
