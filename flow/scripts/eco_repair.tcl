@@ -116,7 +116,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -e
     continue
   }
   set block_input [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
-  if { !$block_input && [get_property $path slack] > $::env(HOLD_SLACK_MARGIN) } {
+  if { !$block_input && [get_property $pin slack_min] > $::env(HOLD_SLACK_MARGIN) } {
     continue
   }
   set setup [get_property $pin slack_max]
