@@ -97,26 +97,11 @@ rename eco_design_is_routed design_is_routed
 # when their setup slack can carry it. HB1xp67 takes about 41 ps at the
 # slow corner with its input wire, and tile_number[1], whose input port
 # path repair leaves in every round, has about 100 ps.
-#
-# Inputs of a hardened block can take a larger margin
-# (ECO_BLOCK_INPUT_HOLD_MARGIN), since the block's view gives one hold value
-# for each pin without the derate inside the block. On r24's top, flat timing
-# read scan_in[2] into tile 0 at -11.3 ps at FF, where the view gave +6.4 ps.
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set hold_count 0
-set block_hold_margin $::env(HOLD_SLACK_MARGIN)
-if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
-  set block_hold_margin $::env(ECO_BLOCK_INPUT_HOLD_MARGIN)
-}
-set hold_paths [expr {$block_hold_margin > $::env(HOLD_SLACK_MARGIN) ? 400 : 100}]
-foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -endpoint_path_count 1 \
-                -slack_max [expr {max($::env(HOLD_SLACK_MARGIN), $block_hold_margin)}]] {
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
   set pin [get_property $path endpoint]
   if { [get_property $pin is_port] || [sta::is_clock $pin] } {
-    continue
-  }
-  set block_input [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
-  if { !$block_input && [get_property $pin slack_min] > $::env(HOLD_SLACK_MARGIN) } {
     continue
   }
   set setup [get_property $pin slack_max]
@@ -126,6 +111,36 @@ foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -e
   insert_buffer -buffer_cell $hold_cell -load_pins $pin \
     -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
   incr hold_count
+}
+
+# inputs of a hardened block keep ECO_BLOCK_INPUT_HOLD_MARGIN of hold,
+# since the block's view gives one hold value a pin without the derate
+# inside the block. On r24's top, flat timing read scan_in[2] into tile 0 at
+# -11.3 ps at FF, where the view gave +6.4 ps. The pins are read one by
+# one: path ends found with the larger margin crashed OpenSTA's property
+# lookup (run r28).
+if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if { [sta::is_clock $pin] } {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if { ![string is double -strict $hold] || $hold >= $::env(ECO_BLOCK_INPUT_HOLD_MARGIN) } {
+        continue
+      }
+      if { ![string is double -strict $setup] || $setup < $::env(SETUP_SLACK_MARGIN) + 50 } {
+        continue
+      }
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+      incr hold_count
+    }
+  }
 }
 utl::info FLW 956 "ECO: $hold_count delay cells at hold endpoints left by repair"
 report_worst_slack -max
