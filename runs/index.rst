@@ -302,6 +302,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - top: 576 congested cells after 30 iterations
      - tile clean (sign-off); top not reached
      - tile 25,672 um2
+   * - r28
+     - c18405b, ECO round of 380d24f (``make build-top views`` in a folder of its own; sign-off's timing group only)
+     - top
+     - routed from synthesis with the record chain guides in the upper half of the spine, ECO round with tap balancing applied on its first routing session
+     - top -9.0 (2 endpoints, the broadcast into tile 7)
+     - top -15.8
+     - top +9.7
+     - 0
+     - slew: no pin over; DRC, IR and power not run
+     - 1,352.052 x 180 um
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -318,10 +328,13 @@ levels carried east", the trial r23 as "r23: an ECO round for the tile's
 setup misses, on r20's database" and run r24 as "r24: the reworked ECO
 stage in a build, and the stall relay", and run r25 as "r25: the
 configuration bus's middle stage and the top's fitted wire parasitics", and
-run r26 as "r26: BUFx2 tap chains on the top's clock trunk", and run r27
-as "r27: make signoff from an empty build". Run r21 was a start of ``make
+run r26 as "r26: BUFx2 tap chains on the top's clock trunk", run r27
+as "r27: make signoff from an empty build", and run r28 as "r28: the top
+with half-spine guides and the ECO round's tap balancing". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
-Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24),
+Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24,
+the top's timing figures from r28), the routed top of r28 in
+``sxt_top_final.png``,
 the routed tile's picture of r24 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r24's routed top in
 ``sxt_top_final_west.png`` and tiles 3 to 5 of r25's routed top, with the

@@ -17,11 +17,11 @@ sxt_top,core_area_um2,239822
 sxt_top,die_area_um2,243369
 sxt_top,excepted_endpoints,644
 sxt_top,exceptions,7
-sxt_top,hold_slack_ns,0.005057
+sxt_top,hold_slack_ns,0.009722
 sxt_top,max_delays_ns,10.943
 sxt_top,period_ns,0.943
 sxt_top,power_mw,662.999
-sxt_top,setup_slack_ns,-0.057935
+sxt_top,setup_slack_ns,-0.008951
 sxt_top,synth_cells,16386
-sxt_top,timed_endpoints,15839
+sxt_top,timed_endpoints,16151
 sxt_top,wire_length_um,391425

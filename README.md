@@ -27,12 +27,13 @@ figure that touches them is an estimate.
 Since then, run r24 (`make signoff` of b26428d with an empty home) built
 the tile through the reworked ECO stage from r20's routed tile, whose
 stages up to routing were unchanged and reused, and the top from synthesis
-with the stall relay (review case R35). The third column gives its figures;
+with the stall relay (review case R35). The third column gives its figures,
+with the top's timing from run r28 where it says so;
 nothing after r17 has been through a release run.
 
 | Target (requirements) | Measured in r17 | Since r17: r24 |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile +5.7 ps (r24); top -57.9 ps (r24, 40 endpoints: the configuration bus hop between its two stages, with the record chain's hops and the broadcast into tile 7 a little less), the stall hop of r22 (-202.6 ps) passes with the relay; flat -69.2 ps (the broadcast into tile 7's port registers) |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile +5.7 ps (r24); top -57.9 ps (r24, 40 endpoints: the configuration bus hop between its two stages, with the record chain's hops and the broadcast into tile 7 a little less), the stall hop of r22 (-202.6 ps) passes with the relay; flat -69.2 ps (the broadcast into tile 7's port registers); r28 top -9.0 ps (2 endpoints, the broadcast into tile 7) |
 | Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | passes (r24) |
 | Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile +0.6 ps (r24); top +5.1 ps (r24), outputs included; flat -11.8 ps in functional mode (4 `scan_out` outputs) and -32.7 ps in shift (`in_data` to the ingress port registers), port paths that sign-off passes |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | unchanged |
@@ -50,11 +51,13 @@ nothing after r17 has been through a release run.
 | About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | tile 42,541 and top 16,386 synthesized cells (r24) |
 | Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile PASS (r24's build, run at 6e4c896 once its three pending slack rows were removed and its slack recorded: 28 passed); in `make signoff` of b26428d its step failed on those rows and on r20's recorded setup. Top OPEN (r24's build, `--record` run at 6e4c896: 26 passed, open on slack, the configuration bus hop, and goals, the locked figure name); in `make signoff` of b26428d its step failed on a slew row with nothing left under it and on r22's recorded figures (24 passed) |
 
-The design is not signed off. The tile passes sign-off on r24's build, and
-the top is OPEN on one setup class and on a locked figure name;
-`signoff run --release` was not run on r24. Runs r25 and r26 built the top
-alone and ran sign-off's timing group on it (Status). Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is not signed off. Run r27, `make signoff` from an empty build,
+repeated r24's tile exactly and passed the tile's sign-off and every own
+check of the tile, and stopped in the top's global route on congestion. Run
+r28 built the top again with the fixes and ran sign-off's timing group on
+it: setup -9.0 ps at SS on 2 endpoints, hold +9.7 ps, no slew pin over
+(Status). `signoff run --release` has not been run since r17. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Use
 
@@ -161,31 +164,47 @@ clock taps are delayed by BUFx2 chains set against the routed trunk's wire
 values in run r26 (41d6b75), which read worse at sign-off (-58.6 ps) and was
 reverted (66d0cb2, the run record "r26: BUFx2 tap chains on the top's clock
 trunk"). The top's repair before routing aims 25% under the slew limit
-(5cc7d56, not yet in a build).
+(5cc7d56).
 
-Open, each in `signoff/pending` with its figure and cause (r25):
+Since r26: run r27 (the run record "r27: make signoff from an empty
+build") built both levels from an empty build in one `make signoff`. The
+tile took 135 minutes, entered its ECO round at exactly r24's figures and
+passed sign-off (28 checks) and every own check of the tile. The top
+stopped in global route on congestion (GRT-0116), after the tree at
+-456.0 ps: the record chain's guides covered the whole spine, and the
+placer, which keeps unguided cells out of every guide, had put the top's
+reset and drain registers, glue and repair buffers into the channels between
+the tiles. Those guides now take the upper half of the spine (c18405b),
+the stall relay and collector take the west end's reset (c4b094b, review
+cases R46 to R48), the egress FIFO gives the packer a registered full flag
+(5a025ed, review cases R44 and R45), and the top's ECO round balances the
+clock taps again on the routed parasitics (a171b8f) and keeps 25 ps of hold
+at the tiles' inputs (380d24f). Run r28 (the run record "r28: the top with
+half-spine guides and the ECO round's tap balancing") built the top with
+them: the taps stood -39.9 to +72.7 ps from their targets on the routed
+parasitics and the round brought them within 6.2 ps, and sign-off's timing
+group reads setup -9.0 ps on 2 endpoints (r25: -33.7 ps on 100), hold
++9.7 ps and no slew pin over.
 
-- Top setup -33.7 ps at SS on 100 endpoints: the record chain's stages,
-  worst into tile 7 from the egress FIFO's read pointer (about 920 ps of
-  data), `out_ready` into the egress FIFO's read registers, the source's
-  next codes from `u_drained` across taps about 90 ps apart before derates,
-  and the broadcast into tile 7 and into the mid-strip stage. The ECO round
-  entered at -76.1 ps and left -7.4 ps on its own estimate. The cause common
-  to the hops between stretches is the trunk's routed branches, which differ
-  from the placement estimate that sets the tap delays by up to about 90 ps
-  (r25, r26).
-- Top slew: 31 pins over 320 ps at SS, worst 361 ps, since global route's
-  repair ran with the extraction rules' layer resistance and no slew margin.
+Open, each in `signoff/pending` with its figure and cause (r28):
+
+- Top setup -9.0 ps at SS on 2 endpoints: the broadcast from the mid-strip
+  stage into tile 7's port registers, about 614 ps of data over about
+  500 um against the tile view's 121 ps of setup at the pin (r28).
+- The top's other checks (DRC, LVS, IR, power, function and netlist checks,
+  flat timing and the top's own checks) were not run on r28's build; the
+  last full top sign-off is r24's.
 - Flat timing on r24's build, with the reference as at sign-off: setup
   -69.2 ps at SS on the broadcast into tile 7's port registers (sign-off
   -12.5 ps against the tile's view), and hold -11.3 ps at FF from
   `scan_in[2]` into tile 0, whose view gives one hold value without the
-  derate inside the tile. Not run on r25's build.
-- No `make signoff` has run since r24. Sign-off's `record` check compares
-  the run with `runs/signoff.csv` (r24's figures), so the first run after a
-  change that moves them fails there until a `--record` run is committed.
-- The tile's hold margin is 0.6 ps (r24).
-- The flow's stage stamps hold its command line with absolute paths, so a
+  derate inside the tile. The ECO round now keeps 25 ps of hold at the
+  tiles' inputs (380d24f); flat timing was not run on r25's or r28's build.
+- The next `make signoff` compares its figures with `runs/signoff.csv`
+  (the tile's from r24, which r27 repeated; the top's timing from r28).
+- The tile's hold margin is 0.6 ps (r24, repeated in r27).
+- The flow's stage stamps hold its command line with absolute paths and the
+  thread count, so a
   build folder moved to another place redoes its stages.
 - The locked goal `height_um` names a figure that sign-off does not report
   (it reports `die_height_um`, 180.0 um).
