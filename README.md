@@ -204,7 +204,7 @@ Open, each in `signoff/pending` with its figure and cause (r28):
   (the tile's from r24, which r27 repeated; the top's timing from r28).
 - The tile's hold margin is 0.6 ps (r24, repeated in r27).
 - The flow's stage stamps hold its command line with absolute paths and the
-  thread count, so a
-  build folder moved to another place redoes its stages.
+  thread count, so a build folder moved to another place, or run at another
+  thread count, redoes its stages.
 - The locked goal `height_um` names a figure that sign-off does not report
   (it reports `die_height_um`, 180.0 um).
