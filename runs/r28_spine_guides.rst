@@ -92,6 +92,24 @@ stall collector meet. The two endpoints left are the broadcast from the
 mid-strip stage into tile 7's port registers: about 614 ps of data over
 about 500 um, against the tile view's 121 ps of setup at the pin.
 
-Not run on r28: DRC, LVS, IR, power, the function and netlist checks, flat
-timing and the own checks of the top. The flow's final report after the ECO
+Flat timing across the hierarchy (the project's script, both levels'
+netlists and parasitics) ran in all four cases::
+
+    FIGURE flat_setup_ns func slow -0.0697
+    FIGURE flat_hold_ns func slow 0.0179
+    FLAT FAIL (1 failures)
+    FIGURE flat_setup_ns func fast 0.2543
+    FIGURE flat_hold_ns func fast 0.0006
+    FIGURE flat_setup_ns shift slow 0.6554
+    FIGURE flat_setup_ns shift fast 0.7883
+    FIGURE flat_hold_ns shift fast 0.0006
+
+The functional mode at SS misses by 69.7 ps on the same broadcast into tile
+7, ``u_bcast_symbol/q[6]`` to ``g_tile[7].u_tile/u_input/port_symbol[6]``,
+as r24 did (-69.2 ps), while sign-off reads -9.0 ps against the tile's
+view. Hold passes everywhere: r24's ``scan_in`` misses into tile 0 (-11.3 ps
+flat) are gone with the round's 25 ps of hold at the tiles' inputs.
+
+Not run on r28: DRC, LVS, IR, power, the function and netlist checks and
+the other own checks of the top. The flow's final report after the ECO
 round was not read for IR drop.

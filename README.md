@@ -191,15 +191,14 @@ Open, each in `signoff/pending` with its figure and cause (r28):
 - Top setup -9.0 ps at SS on 2 endpoints: the broadcast from the mid-strip
   stage into tile 7's port registers, about 614 ps of data over about
   500 um against the tile view's 121 ps of setup at the pin (r28).
-- The top's other checks (DRC, LVS, IR, power, function and netlist checks,
-  flat timing and the top's own checks) were not run on r28's build; the
-  last full top sign-off is r24's.
-- Flat timing on r24's build, with the reference as at sign-off: setup
-  -69.2 ps at SS on the broadcast into tile 7's port registers (sign-off
-  -12.5 ps against the tile's view), and hold -11.3 ps at FF from
-  `scan_in[2]` into tile 0, whose view gives one hold value without the
-  derate inside the tile. The ECO round now keeps 25 ps of hold at the
-  tiles' inputs (380d24f); flat timing was not run on r25's or r28's build.
+- The top's other checks (DRC, LVS, IR, power, function and netlist checks
+  and the top's own checks other than flat timing) were not run on r28's
+  build; the last full top sign-off is r24's.
+- Flat timing on r28's build: setup -69.7 ps at SS in the functional mode
+  on the broadcast into tile 7's port registers, which sign-off times at
+  -9.0 ps against the tile's view. The other three runs pass, hold at least
+  +0.6 ps: r24's `scan_in` hold misses into tile 0 are gone with the 25 ps
+  that the ECO round now keeps at the tiles' inputs (380d24f).
 - The next `make signoff` compares its figures with `runs/signoff.csv`
   (the tile's from r24, which r27 repeated; the top's timing from r28).
 - The tile's hold margin is 0.6 ps (r24, repeated in r27).
