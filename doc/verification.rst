@@ -415,7 +415,9 @@ lay on a reset register, and the run read hold misses on ``scan_out`` and
 reference as at sign-off, the same build shows two real hold misses at FF
 that the tile's view hides, ``scan_in[2]`` and ``scan_in[1]`` into tile 0's
 first scan registers at -11.3 ps and -3.3 ps. The view gives those inputs
-one hold value, without the 5% derate inside the tile.
+one hold value, without the 5% derate inside the tile, so the top's ECO round
+keeps 25 ps of hold at the tiles' inputs. On run r28's build the four runs
+read hold at +0.6 ps or more.
 
 In both modes the script counts the registers that no rising clock edge
 reaches, which fail anywhere, and the clocked registers with no checked
