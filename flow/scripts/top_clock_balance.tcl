@@ -341,16 +341,13 @@ while { 1 } {
   }
   lappend chain_nets [[$driver findITerm A] getNet]
 }
-set micron [$block getDbUnitsPerMicron]
-set sum_x 0
-set sum_y 0
-foreach register $stage {
-  lassign [[sta::sta_to_db_inst $register] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
+# The buffer stands beside the tap's delay cells, and it drives the wire to
+# the registers: placed among the registers, about 55 um away, it left that
+# wire to the delay cell at the branch, a HB4xp67, which drove it at 283 ps
+# on r31's routed wires and made the tap 115 ps later than the tree step's
+# estimate (tap 5 came 135.5 ps late into the ECO round).
 set stage_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clk_core_bcast_stage]
-$stage_buffer setLocation [expr {$sum_x / 8}] [expr {$sum_y / 8}]
+$stage_buffer setLocation {*}[$tap getLocation]
 $stage_buffer setPlacementStatus PLACED
 set stage_net [odb::dbNet_create $block clk_core_bcast_stage_net]
 $stage_net setSigType CLOCK
