@@ -68,19 +68,41 @@ proc ::eco_taps_mean { pins clock } {
   return [expr {$total / [llength $pins]}]
 }
 
-# the delay cells ahead of an instance's input A, nearest first
+# the driver of a net, or "" when it has none
+proc ::eco_taps_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ::eco_taps_is_delay { inst } {
+  return [expr {$inst ne "" && [string match HB*xp67_ASAP7_75t_L [[$inst getMaster] getName]]}]
+}
+
+# the delay cells ahead of an instance's input A, nearest first, up to a
+# branch: a delay cell whose output also feeds another input clocks another
+# branch too (the broadcast stage hangs on a tap's delay cells), so neither
+# it nor the cells ahead of it belong to the instance. r31's round resized
+# tap 5's cells above the stage's branch and moved the stage with the tap.
 proc ::eco_taps_chain { inst } {
   set chain {}
   set current $inst
   while { 1 } {
     set net [[$current findITerm A] getNet]
-    set driver ""
+    set driver [::eco_taps_driver $net]
+    if { ![::eco_taps_is_delay $driver] } {
+      return $chain
+    }
+    set loads 0
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
+      if { [$iterm isInputSignal] } {
+        incr loads
       }
     }
-    if { $driver eq "" || ![string match HB*xp67_ASAP7_75t_L [[$driver getMaster] getName]] } {
+    if { $loads > 1 } {
       return $chain
     }
     lappend chain $driver
@@ -88,10 +110,22 @@ proc ::eco_taps_chain { inst } {
   }
 }
 
+# whether an instance hangs on a branch of another's delay cells
+proc ::eco_taps_on_branch { inst } {
+  set chain [::eco_taps_chain $inst]
+  set top [expr {[llength $chain] ? [lindex $chain end] : $inst}]
+  return [::eco_taps_is_delay [::eco_taps_driver [[$top findITerm A] getNet]]]
+}
+
 # resizable delay cells: those fed by another delay cell
 proc ::eco_taps_resizable { inst } {
-  set chain [::eco_taps_chain $inst]
-  return [lrange $chain 0 end-1]
+  set cells {}
+  foreach cell [::eco_taps_chain $inst] {
+    if { [::eco_taps_is_delay [::eco_taps_driver [[$cell findITerm A] getNet]]] } {
+      lappend cells $cell
+    }
+  }
+  return $cells
 }
 
 proc ::eco_taps_size_index { cell } {
@@ -126,7 +160,7 @@ proc ::eco_taps_tune { inst clock pins target } {
       break
     }
     set chain [::eco_taps_chain $inst]
-    if { ![llength $chain] } {
+    if { ![llength $chain] && !($error < 0 && [::eco_taps_on_branch $inst]) } {
       utl::warn FLW 963 "$name has no delay cell ahead of it and stays [format %+.1f $error] ps from its target"
       break
     }
@@ -244,6 +278,7 @@ for { set k 0 } { $k < $tile_count } { incr k } {
 }
 set errors_before {}
 set errors_after {}
+set tap_targets {}
 foreach clock {clk_core clk_fabric} {
   set taps {}
   foreach inst [$eco_taps_block getInsts] {
@@ -275,6 +310,105 @@ foreach clock {clk_core clk_fabric} {
     lassign [::eco_taps_tune $inst $clock $pins $target] before after
     lappend errors_before [expr {$before - $target}]
     lappend errors_after [expr {$after - $target}]
+    if { $clock eq "clk_core" } {
+      dict set tap_targets [$inst getName] [list $inst $pins $target]
+    }
   }
 }
+
+# the broadcast stage, on its own clock buffer off a tap's delay cells
+# (top_clock_balance.tcl), is brought again to the time that balances its
+# worst setup slack into and out of its registers, at most 60 ps before its
+# tap's target and not after it, as the tree step aims on the placement
+# estimate. Its own delay cells, between the branch and its buffer, are
+# tuned first. While it is still late, the tap's delay cells ahead of the
+# branch, which clock both, are made smaller, and the tap is then brought
+# back to its target by its own cells below the branch.
+set stage_buffer [$eco_taps_block findInst clk_core_bcast_stage]
+if { $stage_buffer eq "NULL" } {
+  utl::error FLW 970 "no clock buffer clk_core_bcast_stage for the broadcast stage"
+}
+set stage_pins [::eco_taps_sinks [[$stage_buffer getFirstOutput] getNet]]
+if { [llength $stage_pins] != 8 } {
+  utl::error FLW 970 "clk_core_bcast_stage clocks [llength $stage_pins] registers, not 8"
+}
+set stage_chain [::eco_taps_chain $stage_buffer]
+set stage_top [expr {[llength $stage_chain] ? [lindex $stage_chain end] : $stage_buffer}]
+set branch_net [[$stage_top findITerm A] getNet]
+# the tap whose delay cells carry the branch, and its cells from the branch up
+set stage_tap ""
+dict for {name entry} $tap_targets {
+  set shared {}
+  set net [[[lindex $entry 0] findITerm A] getNet]
+  set on_branch 0
+  while { 1 } {
+    if { $net eq $branch_net } {
+      set on_branch 1
+    }
+    set driver [::eco_taps_driver $net]
+    if { ![::eco_taps_is_delay $driver] } {
+      break
+    }
+    if { $on_branch } {
+      lappend shared $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if { $on_branch } {
+    set stage_tap $name
+    break
+  }
+}
+if { $stage_tap eq "" } {
+  utl::error FLW 970 "the broadcast stage hangs on no clk_core tap's delay cells"
+}
+lassign [dict get $tap_targets $stage_tap] tap_inst tap_pins tap_target
+set stage_data {}
+foreach pin $stage_pins {
+  lappend stage_data {*}[get_pins -of_objects [$pin instance] -filter "lib_pin_name==D"]
+}
+set stage_cells [lmap pin $stage_pins {$pin instance}]
+set slack_in [get_property [lindex [find_timing_paths -path_delay max -to $stage_data] 0] slack]
+set slack_out [get_property [lindex [find_timing_paths -path_delay max -from $stage_cells] 0] slack]
+if { ![string is double -strict $slack_in] || ![string is double -strict $slack_out] } {
+  utl::error FLW 970 "no setup slack into or out of the broadcast stage"
+}
+set stage_now [::eco_taps_mean $stage_pins clk_core]
+set stage_offset [expr {$tap_target - ($stage_now - ($slack_in - $slack_out) / 2.0)}]
+set stage_offset [expr {min(60.0, max(0.0, $stage_offset))}]
+set stage_target [expr {$tap_target - $stage_offset}]
+utl::info FLW 971 "broadcast stage: setup [format %.1f $slack_in] ps in and [format %.1f $slack_out] ps out at\
+  [format %.1f $stage_now] ps, aimed [format %.1f $stage_offset] ps before $stage_tap's [format %.1f $tap_target] ps"
+lassign [::eco_taps_tune $stage_buffer clk_core $stage_pins $stage_target] stage_before stage_after
+set shared_resized 0
+while { $stage_after - $stage_target > $::eco_taps_tolerance } {
+  set cell ""
+  set best 0
+  foreach candidate $shared {
+    set index [::eco_taps_size_index $candidate]
+    if { $index > $best } {
+      set best $index
+      set cell $candidate
+    }
+  }
+  if { $cell eq "" } {
+    utl::warn FLW 972 "broadcast stage: no shared delay cell left to make smaller, [format %+.1f [expr {$stage_after - $stage_target}]] ps from its target"
+    break
+  }
+  ::eco_taps_resize $cell [expr {$best - 1}]
+  set now [::eco_taps_mean $stage_pins clk_core]
+  if { abs($now - $stage_target) >= abs($stage_after - $stage_target) } {
+    ::eco_taps_resize $cell $best
+    set stage_after [::eco_taps_mean $stage_pins clk_core]
+    break
+  }
+  incr ::eco_taps_resized
+  incr shared_resized
+  set stage_after $now
+}
+if { $shared_resized } {
+  ::eco_taps_tune $tap_inst clk_core $tap_pins $tap_target
+}
+utl::info FLW 971 "broadcast stage: [format %.1f $stage_before] ps to [format %.1f $stage_after] ps against\
+  [format %.1f $stage_target] ps, $shared_resized shared delay cells of $stage_tap made smaller"
 utl::info FLW 968 "taps against their targets: [format %.1f [tcl::mathfunc::min {*}$errors_before]] to [format %.1f [tcl::mathfunc::max {*}$errors_before]] ps before, [format %.1f [tcl::mathfunc::min {*}$errors_after]] to [format %.1f [tcl::mathfunc::max {*}$errors_after]] ps after; $::eco_taps_added delay cells added, $::eco_taps_resized resized"
