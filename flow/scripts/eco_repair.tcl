@@ -163,13 +163,18 @@ if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
         if { ![string is double -strict $setup] || $setup < $::env(SETUP_SLACK_MARGIN) + 50 } {
           break
         }
-        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-          -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+        set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+                    -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count]
         # the cell stands at the pin and drives only the few microns to it;
         # the long wire stays with the stronger driver ahead of it. Placed
         # where insert_buffer put it, r30's cells drove the pin nets at up to
-        # 194.5 ps at SS, over the views' 100 ps.
-        set cell [$block findInst eco_hold_$hold_count]
+        # 194.5 ps at SS, over the views' 100 ps. insert_buffer appends a
+        # number to the name that it is given, so the cell is taken from its
+        # answer (found by name, it was none and stopped r31's second round).
+        if { $cell eq "" || $cell eq "NULL" } {
+          utl::error FLW 958 "insert_buffer gave no cell at [get_full_name $pin]"
+        }
+        set cell [sta::sta_to_db_inst $cell]
         set box [$iterm getBBox]
         $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         incr hold_count
