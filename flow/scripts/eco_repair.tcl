@@ -130,9 +130,38 @@ foreach pin $hold_pins {
 # inside the block. On r24's top, flat timing read scan_in[2] into tile 0 at
 # -11.3 ps at FF, where the view gave +6.4 ps. The pins are read one by
 # one: path ends found with the larger margin crashed OpenSTA's property
-# lookup (run r28). A pin takes up to three delay cells, each read again
-# after the one before.
+# lookup (run r28).
+# A pin that needs delay, or whose transition is over ECO_BLOCK_INPUT_SLEW
+# (ps, under the view's limit), gets a buffer at the pin (ECO_BLOCK_INPUT_BUFFER)
+# that drives only the pin, and up to three delay cells ahead of that buffer,
+# each read again after the one before. A delay cell never drives the pin:
+# r31's second round put HB1xp67 cells at the pins, and one drove tile 0's
+# scan_in[7], whose view gives 10.4 fF behind the pin, at 194.7 ps against
+# the view's 100 ps. The round's repair leaves such pins too: 23 tile
+# inputs read over 100 ps at SS there, most of them scan inputs fed from the
+# scan outputs of the tile before.
+# A cell goes in only while the pin's setup keeps ECO_BLOCK_INPUT_SETUP_MARGIN
+# after it. The round's own setup margin is for long rerouted nets, such as
+# the broadcast's; these cells change only the few microns at the pin. With
+# the round's margin and a guess of 50 ps a cell, r31's second round left
+# tile 0's scan_in[2] at -7.8 ps of hold at FF with 67.1 ps of setup at SS
+# (sign-off: -11.8 ps).
 if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
+  foreach variable {ECO_BLOCK_INPUT_SLEW ECO_BLOCK_INPUT_BUFFER ECO_BLOCK_INPUT_SETUP_MARGIN} {
+    if { ![info exists ::env($variable)] } {
+      utl::error FLW 959 "ECO_BLOCK_INPUT_HOLD_MARGIN is set without $variable"
+    }
+  }
+  set pin_buffer_cell [lindex [get_lib_cells */$::env(ECO_BLOCK_INPUT_BUFFER)] 0]
+  if { $pin_buffer_cell eq "" } {
+    utl::error FLW 959 "no cell $::env(ECO_BLOCK_INPUT_BUFFER) for the block inputs"
+  }
+  set pin_buffers 0
+  set slew_pins 0
+  # setup that a cell at the pin takes at SS, judged ahead of the first one:
+  # the buffer about 25 ps, a delay cell about 45 ps with its input wire
+  set buffer_delay 25.0
+  set ::eco_block_delay_cell_ss 45.0
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
@@ -154,33 +183,63 @@ if { [info exists ::env(ECO_BLOCK_INPUT_HOLD_MARGIN)] } {
       if { $iterm eq "" } {
         utl::error FLW 957 "no terminal $port on [$inst getName]"
       }
+      set box [$iterm getBBox]
+      set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      set slew 0.0
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if { ![string is double -strict $value] } {
+          utl::error FLW 959 "no $property at [get_full_name $pin]"
+        }
+        set slew [expr {max($slew, $value)}]
+      }
+      set needs_delay [expr {[string is double -strict $hold] && $hold < $::env(ECO_BLOCK_INPUT_HOLD_MARGIN)
+                             && [string is double -strict $setup]
+                             && $setup >= $::env(ECO_BLOCK_INPUT_SETUP_MARGIN) + $buffer_delay}]
+      set over [expr {$slew > $::env(ECO_BLOCK_INPUT_SLEW)}]
+      if { !$needs_delay && !$over } {
+        continue
+      }
+      incr slew_pins $over
+      # insert_buffer appends a number to the name that it is given, so each
+      # cell is taken from its answer (found by name, it was none and
+      # stopped r31's second round)
+      set buffer [insert_buffer -buffer_cell $pin_buffer_cell -load_pins $pin \
+                    -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_buffer_net_$pin_buffers]
+      if { $buffer eq "" || $buffer eq "NULL" } {
+        utl::error FLW 958 "insert_buffer gave no cell at [get_full_name $pin]"
+      }
+      [sta::sta_to_db_inst $buffer] setLocation {*}$at
+      incr pin_buffers
+      set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+      set cell_delay $::eco_block_delay_cell_ss
       for { set cells 0 } { $cells < 3 } { incr cells } {
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         if { ![string is double -strict $hold] || $hold >= $::env(ECO_BLOCK_INPUT_HOLD_MARGIN) } {
           break
         }
-        if { ![string is double -strict $setup] || $setup < $::env(SETUP_SLACK_MARGIN) + 50 } {
+        if { ![string is double -strict $setup] || $setup < $::env(ECO_BLOCK_INPUT_SETUP_MARGIN) + $cell_delay } {
           break
         }
-        set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        set cell [insert_buffer -buffer_cell $hold_cell -load_pins $buffer_input \
                     -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count]
-        # the cell stands at the pin and drives only the few microns to it;
-        # the long wire stays with the stronger driver ahead of it. Placed
-        # where insert_buffer put it, r30's cells drove the pin nets at up to
-        # 194.5 ps at SS, over the views' 100 ps. insert_buffer appends a
-        # number to the name that it is given, so the cell is taken from its
-        # answer (found by name, it was none and stopped r31's second round).
         if { $cell eq "" || $cell eq "NULL" } {
-          utl::error FLW 958 "insert_buffer gave no cell at [get_full_name $pin]"
+          utl::error FLW 958 "insert_buffer gave no cell ahead of [get_full_name $buffer_input]"
         }
-        set cell [sta::sta_to_db_inst $cell]
-        set box [$iterm getBBox]
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        [sta::sta_to_db_inst $cell] setLocation {*}$at
         incr hold_count
+        # the next cell is judged by what this one took from setup
+        set after [get_property $pin slack_max]
+        if { [string is double -strict $after] } {
+          set cell_delay [expr {max(20.0, $setup - $after)}]
+        }
       }
     }
   }
+  utl::info FLW 959 "ECO: $pin_buffers buffers at block inputs, $slew_pins of them for a transition over $::env(ECO_BLOCK_INPUT_SLEW) ps"
 }
 utl::info FLW 956 "ECO: $hold_count delay cells at hold endpoints left by repair"
 report_worst_slack -max

@@ -18,6 +18,13 @@ export ECO_CLOCK_TCL = $(FLOW_SCRIPTS)/eco_top.tcl
 # view (r24), so the round leaves 25 ps of hold at the tiles' inputs
 export ECO_BLOCK_INPUT_HOLD_MARGIN = 25
 
+# a tile input that needs delay cells, or whose transition is over 85 ps
+# (the views give 100 ps), is driven by a buffer at the pin (eco_repair.tcl)
+export ECO_BLOCK_INPUT_SLEW = 85
+export ECO_BLOCK_INPUT_BUFFER = BUFx4_ASAP7_75t_L
+# setup left at such a pin after its cells (eco_repair.tcl)
+export ECO_BLOCK_INPUT_SETUP_MARGIN = 10
+
 # r28's round left the broadcast into tile 7 at +12.6 ps on its estimate, and
 # sign-off read -9.0 ps on the rerouted wires, so setup keeps 25 ps here
 export ECO_SETUP_SLACK_MARGIN = 25
