@@ -342,6 +342,26 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - not run
      - not measured
+   * - r32
+     - 94dff93 with the ECO script of d3d2128 (``make signoff``; the top from placement on r30's tile)
+     - tile, top
+     - both routed, top ECO round applied on its first routing session; tile sign-off PASS; top sign-off FAIL on slack (hold, and the setup row with nothing under it) and electrical
+     - top +13.7; after the tree +5.49, global route +26.1 (flow)
+     - 0
+     - top -13.9 (3 endpoints, the scan input ports into tile 0); flat -15.1
+     - 0
+     - top: DRC (3,873 s), LVS, routing, IR pass; slew 25 tile pins over 100 ps at SS (194.8 ps behind a delay cell at tile 0's scan_in[7]), no source pin over; record fails on cell area, wire length, setup and hold
+     - top cell area 3,202.6 um2; die unchanged
+   * - r33
+     - a9ba075 (top ECO round again on r32's routed top; the top's steps of ``make signoff``)
+     - top
+     - ECO round applied on its first routing session; top sign-off FAIL on slack (hold, and the setup and slew rows with nothing under them) and levels (no tile sign-off in the run's folder)
+     - top +12.1; flat +5.7
+     - 0
+     - top -1.8 (2 endpoints, scan_in[1] and scan_in[2] into tile 0); flat -2.4
+     - 0
+     - top: DRC (3,547 s), LVS, routing, IR pass; slew: no pin over; record fails on cell area, wire length, setup and power (the tiles missing from the partial run)
+     - top cell area 3,206.0 um2; die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -363,16 +383,18 @@ as "r27: make signoff from an empty build", run r28 as "r28: the top
 with half-spine guides and the ECO round's tap balancing", and the trial
 r29 as "r29: the top with exact tile views and layers by resistance
 (trial)", run r30 as "r30: make signoff from an empty build with exact
-tile views", and run r31 as "r31: the broadcast stage clocked early, and
-every tile pin tunable". Run r21 was a start of ``make
+tile views", run r31 as "r31: the broadcast stage clocked early, and
+every tile pin tunable", and runs r32 and r33 as "r32 and r33: the top
+from placement, and block-input buffers in the ECO round". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24,
 the top's timing figures from r28), the routed top of r28 in
 ``sxt_top_final.png``,
 the routed tile's picture of r24 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r24's routed top in
-``sxt_top_final_west.png`` and tiles 3 to 5 of r25's routed top, with the
-spine under them, in ``sxt_top_final_mid.png``.
+``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed
+top (the ends of tiles 3 and 4, with the spine and the broadcast stage
+under them) in ``sxt_top_final_mid.png``.
 
 Function runs on commit 1b29100 (``signoff run --only
 lock,design,bench,mutants`` at both levels, ``scripts/check_latency.sh``):

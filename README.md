@@ -33,9 +33,9 @@ nothing after r17 has been through a release run.
 
 | Target (requirements) | Measured in r17 | Since r17: r24 |
 |---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile +5.7 ps (r24); top -57.9 ps (r24, 40 endpoints: the configuration bus hop between its two stages, with the record chain's hops and the broadcast into tile 7 a little less), the stall hop of r22 (-202.6 ps) passes with the relay; flat -69.2 ps (the broadcast into tile 7's port registers); r28 top -9.0 ps (2 endpoints, the broadcast into tile 7); r30 top -42.5 ps against the rewritten tile views (7 endpoints, the broadcast into tiles 0 and 7), flat -13.1 ps, tile +5.7 ps |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile -21.4 ps (28 endpoints, the shift enable of the newest-word copies); top -121.5 ps (88 endpoints: `rst_fabric_n` and `rst_core_n` to the east end's reset synchronizers across the strip, the stall stage -36.7 ps, the broadcast to tiles 7 and 0 -31.1 ps); flat -121.5 ps, -70.0 ps between registers | tile +5.7 ps (r24); top -57.9 ps (r24, 40 endpoints: the configuration bus hop between its two stages, with the record chain's hops and the broadcast into tile 7 a little less), the stall hop of r22 (-202.6 ps) passes with the relay; flat -69.2 ps (the broadcast into tile 7's port registers); r28 top -9.0 ps (2 endpoints, the broadcast into tile 7); r30 top -42.5 ps against the rewritten tile views (7 endpoints, the broadcast into tiles 0 and 7), flat -13.1 ps, tile +5.7 ps; r32 top +13.7 ps, r33 top +12.1 ps, flat +5.7 ps |
 | Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | -41.9 ps at SS from `out_ready` to the egress FIFO's read registers | passes (r24) |
-| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile +0.6 ps (r24); top +5.1 ps (r24), outputs included; flat -11.8 ps in functional mode (4 `scan_out` outputs) and -32.7 ps in shift (`in_data` to the ingress port registers), port paths that sign-off passes; r30 tile +0.6 ps, top -3.5 ps (one record chain hop into tile 0), flat -3.5 ps on the same hop |
+| Hold at FF, 8 ps uncertainty | tile -13.6 ps (94 endpoints, scan hops and short paths between clock leaves); top passes between registers, -18.2 ps on 20 `out_data` outputs; flat -13.6 ps (the tiles' own) | tile +0.6 ps (r24); top +5.1 ps (r24), outputs included; flat -11.8 ps in functional mode (4 `scan_out` outputs) and -32.7 ps in shift (`in_data` to the ingress port registers), port paths that sign-off passes; r30 tile +0.6 ps, top -3.5 ps (one record chain hop into tile 0), flat -3.5 ps on the same hop; r32 top -13.9 ps, r33 top -1.8 ps (2 endpoints, the scan input ports into tile 0), flat -2.4 ps on the same ports |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC; sign-off's sdc, constrained and exceptions checks pass at both levels | unchanged |
 | Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench, workload run) | 1000 (r24's top bench) |
 | Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal | 1,681 seeds, all equal (r24) |
@@ -49,9 +49,10 @@ nothing after r17 has been through a release run.
 | Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 2.39% (VDD) and 2.30% (VSS), since the straps were narrowed to the deck's maximum widths; the block's bound, tile and top added, is 3.25% against 3% | tile 0.91% (r24); top 1.60% (r24); the block's bound 2.51% |
 | Power at the workload | block 661.1 mW with each tile at its own 81.3 mW | block 663.0 mW (r24) |
 | About 222,000 cells, 26,000 a tile | 355,358 synthesized cells (tile 42,372, top 16,382) at `ELEMENTS` = 192; the plan derives the measured size per unit | tile 42,541 and top 16,386 synthesized cells (r24) |
-| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile PASS (r24's build, run at 6e4c896 once its three pending slack rows were removed and its slack recorded: 28 passed); in `make signoff` of b26428d its step failed on those rows and on r20's recorded setup. Top OPEN (r24's build, `--record` run at 6e4c896: 26 passed, open on slack, the configuration bus hop, and goals, the locked figure name); in `make signoff` of b26428d its step failed on a slew row with nothing left under it and on r22's recorded figures (24 passed); r30 (`make signoff` from an empty build): tile PASS (28 passed), top FAIL on slack and electrical, every other check of the top that finished passing (Status) |
+| Sign-off (`signoff run`, every check, both levels) | tile: FAIL on `record` (r15 figures, since rewritten by a `--record` run), slack (setup, hold) and electrical (one slew pin) open, 25 checks pass; top: FAIL on IR (no row yet), slack (the recovery miss had no row, the hold row nothing left under it) and DRC (clean, its two rows left over), with clocks (`clk_fabric` port skew), electrical (76 slew pins), levels, goals (a locked figure name) and record (r11 figures, since rewritten by a `--record` run) open; 21 checks pass, among them equiv, rtl, gatesim, crossings, routing and LVS. The pending rows were rewritten from these reports | tile PASS (r24's build, run at 6e4c896 once its three pending slack rows were removed and its slack recorded: 28 passed); in `make signoff` of b26428d its step failed on those rows and on r20's recorded setup. Top OPEN (r24's build, `--record` run at 6e4c896: 26 passed, open on slack, the configuration bus hop, and goals, the locked figure name); in `make signoff` of b26428d its step failed on a slew row with nothing left under it and on r22's recorded figures (24 passed); r30 (`make signoff` from an empty build): tile PASS (28 passed), top FAIL on slack and electrical, every other check of the top that finished passing (Status); r32 (`make signoff`, top from placement on r30's tile): tile PASS, top FAIL on slack (hold) and electrical (25 slew pins), DRC and the other checks passing; r33 (the top's ECO round again): slew passes, hold -1.8 ps (Status) |
 
-The design is not signed off. Run r30, `make signoff` from an empty build
+The design is not signed off; run r33 left the top 1.8 ps short of hold
+on two scan input ports (Status). Run r30, `make signoff` from an empty build
 (the run record "r30: make signoff from an empty build with exact tile
 views"), built the tile exactly as r24 and r27 did and passed the tile's
 sign-off (28 checks) and every own check of the tile. The top's figures are
@@ -215,26 +216,43 @@ buffer and `clk_fabric` tap has a first delay cell. The tree ended at
 route at +25.4 ps with no overflow, detailed route with 0 violations. The
 ECO round brought every tile pin within -4.1 to +6.8 ps of the latest and
 its repair ended at -1.97 ps setup (r30: -38.7 ps), then stopped on a fault
-of its block-input loop, since mended in the script but not yet run. The
-top has no sign-off of r31, so the rows below stay as r30 measured them.
+of its block-input loop, since mended in the script but not yet run.
 
-Open, each in `signoff/pending` with its figure and cause (r30):
+Runs r32 and r33 (the run record "r32 and r33: the top from placement, and
+block-input buffers in the ECO round") rebuilt the top from placement on
+r30's tile with the stage's clock buffer beside its tap's delay cells
+(5d79cc4) and the ECO round's tap tuning stopping at a branch (94dff93).
+Tap 5 came into the round 13.2 ps late (r31: 135.5 ps). In r32's
+`make signoff` the top's setup passed at every corner (+13.7 ps), DRC, LVS,
+routing and IR passed, and the tile signed off again; hold missed by
+13.9 ps on the scan input ports into tile 0, and 25 tile inputs were over
+their 100 ps transition behind the round's delay cells. r33 ran the top's
+ECO round again with a buffer at each tile input that needs delay or is
+over its transition (a9ba075): no pin is over, setup passes (+12.1 ps),
+and hold misses by 1.8 ps on two scan input ports into tile 0. r33 ran only
+the top's steps, in a copy of r32's build without the tile's sign-off
+folder, so its `levels` check failed and its power figure lacks the tiles;
+in r32's full run both were right. The stamps of r30's tile were given the
+ECO script's new hash by hand in both runs (the changed loop runs only at
+the top), so neither is a `make signoff` from an empty build.
 
-- Top setup -42.5 ps at SS on 7 endpoints: the broadcast from the mid-strip
-  stage into tiles 0 and 7. Two 100 um hops of each run stay on M2, at
-  about 37 ohm a micron extracted. Flat timing reads the same path at
-  -13.1 ps (r28: -69.7 ps).
-- Top hold -3.5 ps at FF on one record chain hop into tile 0.
-- Top slew: 43 tile input pins over the views' 100 ps at SS, behind the ECO
-  round's hold delay cells, and 27 pins in the source over 320 ps at FF.
-- Tiles 1, 2 and 3 and `clk_fabric_tap_0` had no delay cell ahead of their
-  pin buffer or tap in r30; since r31 each has one, and r31's ECO round
-  tuned them, but no build with them has reached sign-off.
-- The ECO round's block-input loop (delay cells at the tile pins) is mended
-  after r31's stop and has not run; the flow's bound of 32 loads a net at
-  global route, for the source net that r30 left at 334 ps, has not run.
+Open, each in `signoff/pending` with its figure and cause (r33):
+
+- Top hold -1.8 ps at FF on 2 endpoints: `scan_in[1]` and `scan_in[2]`
+  straight into tile 0's scan inputs. The port budget and the view's setup
+  and hold at the pin leave a window of a few ps, and the ECO round's cells
+  there stop with 10 ps of setup left. Flat timing reads the same ports at
+  -2.4 ps; setup passes in flat timing at SS (+5.7 ps).
+- The tile's port buffers stand far from their pins (15 output buffers more
+  than 60 um, up to 187 um; `scan_in[7]`'s input buffer 75 um, which gives
+  that pin 10.4 fF in the view), since global placement moves them after
+  `buffer_ports`. The top's pin buffers of r33 stand in for the tile's
+  side. A tile trial with the buffers moved to their pins (r34, not
+  committed) had 985 hold buffers after its tree against r30's 4, and had
+  not finished when this was written.
 - `runs/signoff.csv` holds the tile's figures of r24, which r30 repeated,
-  and the top's of r24 and r28; the top's figures of r30 are not recorded.
+  and the top's of r24 and r28; the top's figures of r30, r32 and r33 are
+  not recorded while its hold is open.
 - The tile's hold margin is 0.6 ps (r24, repeated in r27 and r30).
 - The flow's placement stamp holds the thread count, so a build run at
   another thread count redoes its stages; since b635ba0 it no longer holds
