@@ -136,7 +136,11 @@ Causes found and not yet mended
   pin buffers of r33 stand in for the tile's side. A tile build with the
   port buffers moved to their pins after global placement (run r34, a trial
   at 4 threads, not committed) had 985 hold buffers after its tree against
-  r30's 4, and had not finished routing when this record was written.
+  r30's 4 (hold +10.0 ps and setup +1.1 ps after the tree's repair), and 351
+  at global route against r30's 217. Its detailed route was stopped by the
+  system at 18:45 for lack of memory (12.6 GB, beside r32's sign-off and
+  r33's ECO round) and was started again at 20:00; it had not finished
+  when this record was written.
 - The port-fed scan inputs of tile 0 have a window of a few ps at the
   corners' extremes; the margin left (10 ps of setup) is the limit on
   further cells there.

@@ -248,8 +248,9 @@ Open, each in `signoff/pending` with its figure and cause (r33):
   that pin 10.4 fF in the view), since global placement moves them after
   `buffer_ports`. The top's pin buffers of r33 stand in for the tile's
   side. A tile trial with the buffers moved to their pins (r34, not
-  committed) had 985 hold buffers after its tree against r30's 4, and had
-  not finished when this was written.
+  committed) had 985 hold buffers after its tree against r30's 4; its
+  detailed route was stopped once for lack of memory beside other runs and
+  had not finished when this was written.
 - `runs/signoff.csv` holds the tile's figures of r24, which r30 repeated,
   and the top's of r24 and r28; the top's figures of r30, r32 and r33 are
   not recorded while its hold is open.
