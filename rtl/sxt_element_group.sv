@@ -11,6 +11,7 @@ module sxt_element_group
 
   input  logic [GROUP_SIZE-1:0]                query_write,
   input  logic [GROUP_SIZE-1:0][CODE_BITS-1:0] query_code,
+  input  logic [GROUP_SIZE-1:0]                query_live,
 
   input  logic                                 match_before,
   input  logic [1:0]                           match_after,
@@ -66,10 +67,10 @@ module sxt_element_group
 
   assign shift_out = subject[0];
 
-  // compare
+  // compare; an element at or beyond the query length never matches
   always_comb begin
     for (int i = 0; i < GROUP_SIZE; i++) begin
-      match[i] = (query[i] == subject[i]) && !(subject[i][4] && subject[i][3]);
+      match[i] = query_live[i] && (query[i] == subject[i]) && !(subject[i][4] && subject[i][3]);
     end
   end
 

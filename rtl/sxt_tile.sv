@@ -79,6 +79,7 @@ module sxt_tile
   logic                      prof_high;
   logic [QPOS_BITS-1:0]      prof_addr;
   logic [QLEN_BITS-1:0]      query_length;
+  logic [ELEMENTS-1:0]       query_live;
   logic [XDROP_BITS-1:0]     xdrop;
   logic [THRESHOLD_BITS-1:0] threshold;
 
@@ -314,6 +315,7 @@ module sxt_tile
     .prof_high(prof_high),
     .prof_addr(prof_addr),
     .query_length(query_length),
+    .query_live(query_live),
     .xdrop(xdrop),
     .threshold(threshold)
   );
@@ -347,6 +349,7 @@ module sxt_tile
       .shift_out(group_shift_out[g]),
       .query_write(query_element_write),
       .query_code(query_element_code),
+      .query_live(query_live[g * GROUP_SIZE +: GROUP_SIZE]),
       .match_before(g == 0 ? 1'b0 : group_match_last[(g + GROUPS - 1) % GROUPS]),
       .match_after(g == GROUPS - 1 ? 2'b00 : group_match_first[(g + 1) % GROUPS]),
       .match_first(group_match_first[g]),

@@ -20,6 +20,7 @@ module sxt_tile_config
   output logic [QPOS_BITS-1:0]      prof_addr,
 
   output logic [QLEN_BITS-1:0]      query_length,
+  output logic [ELEMENTS-1:0]       query_live,
   output logic [XDROP_BITS-1:0]     xdrop,
   output logic [THRESHOLD_BITS-1:0] threshold
 );
@@ -69,6 +70,20 @@ module sxt_tile_config
     write_data <= port_data;
     prof_high <= port_kind == CFG_PROFILE_HIGH;
     prof_addr <= port_addr[7:0];
+  end
+
+  // Element live flags: element i takes part in word hits only while i is
+  // below the query length. They are written with the length, so they hold
+  // whatever a cut query packet left in the element registers out of the
+  // compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_live <= '0;
+    end else if (selected && port_kind == CFG_QUERY_LENGTH) begin
+      for (int i = 0; i < ELEMENTS; i++) begin
+        query_live[i] <= 9'(i) < port_addr;
+      end
+    end
   end
 
   // unit settings
