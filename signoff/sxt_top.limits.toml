@@ -69,5 +69,5 @@ figure = "die_area_um2"
 max = 244000
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 max = 180.0
