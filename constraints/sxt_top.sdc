@@ -14,10 +14,10 @@ set_clock_uncertainty -setup 38 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
 
 # test controls
-# Only the sign-off modes hold scan_en and test_mode, through test_case in
-# the mode's file read ahead of this one. The flow leaves both free, since
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, and the gated registers would get no shift hold repair.
+# Only the sign-off modes set case analysis here, through test_case in the
+# mode's file read ahead of this one: func holds scan_en and test_mode at 0,
+# shift holds test_mode at 1. Neither holds scan_en at 1, since OpenSTA
+# passes no clock edge through a clock gate whose test enable is held at 1.
 if {[info exists test_case]} {
   foreach {port value} $test_case {
     set_case_analysis $value [get_ports $port]
@@ -78,7 +78,8 @@ edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
 # The flow times scan_en at the functional periods, where it is constant, and
 # it changes only under the 10 ns shift clocks. The flow therefore drops its
 # setup checks and keeps its hold checks. Sign-off never reads this
-# exception, because both of its modes hold the port.
+# exception, since every mode file sets test_case. The shift mode times
+# scan_en in full at its 10 ns clock.
 if {![info exists test_case]} {
   set_false_path -setup -from [get_ports scan_en]
 }
