@@ -204,26 +204,6 @@ if {!$without_parasitics} {
   read_parasitics [expr {$level eq "sxt_top" ? $top_spef : $tile_spef}]
 }
 
-# clock gates held open
-# The shift mode holds SE of every clock gate at 1. OpenSTA then disables the
-# unconditional CLK to GCLK arc of ICGx1 and keeps only its falling arc, so no
-# rising edge reaches the gated registers. The SE pins are set to don't-care
-# before the constraints are read, and the gate passes the clock through that
-# arc as the open gate does. Set any later, the gated registers would be left
-# out of the mean clock arrival that the port budgets count from, while
-# sign-off counts them. A don't-care SE pin has no arrival, so it carries no
-# gating check, as under the constant.
-set held_enables {}
-if {$mode eq "shift"} {
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-  set held_enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"]
-  # every don't-care pin differs from the 1 propagated to it, as intended
-  suppress_msg 1521
-  if {[llength $held_enables]} {
-    set_logic_dc $held_enables
-  }
-}
-
 # tile clocks stopped while the constraints are read
 # Sign-off times each tile as a macro, so the mean clock arrival behind the
 # port budgets is taken over the top's own registers. The tiles' clock pins
@@ -258,25 +238,6 @@ if {[llength $tile_clock_pins]} {
   unset_disable_timing $tile_clock_pins
 }
 set_propagated_clock [all_clocks]
-
-# the mode must hold each gate open, which shows at the driver of its SE pin
-if {$mode eq "shift"} {
-  set open 0
-  foreach enable $held_enables {
-    set values {}
-    foreach pin [sta::get_fanin -flat -to $enable -pin_levels 1 -trace_arcs all] {
-      if {$pin ne $enable} {
-        lappend values [sta::pin_sim_logic_value $pin]
-      }
-    }
-    if {$values ne "1"} {
-      fail "clock gate [get_full_name [$enable instance]] has SE driven at [join $values ,] in shift, not held open"
-    } else {
-      incr open
-    }
-  }
-  puts "shift: $open of [llength $gates] clock gates held open, their SE pins set to don't-care so that their registers are clocked through the gate"
-}
 
 # The clocks are asynchronous and every crossing has its own bound, so
 # OpenSTA's note that they share no period is dropped.
@@ -442,16 +403,12 @@ foreach min_max {max min} {
 # where a set_max_delay from an input without input delay (a raw reset into
 # its synchronizer) times it, so such pins are counted apart with their slack.
 check_setup -verbose > $out/check_setup.rpt
-set held_names [lmap pin $held_enables {get_full_name $pin}]
 set unconstrained {}
 set bounded {}
-set held 0
 foreach item [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach pin [lrange $item 1 end] {
     set object [sta::find_pin $pin]
-    if {$pin in $held_names} {
-      incr held
-    } elseif {$object ni {NULL {}} && ![string match *INF [get_property $object slack_max]]} {
+    if {$object ni {NULL {}} && ![string match *INF [get_property $object slack_max]]} {
       dict lappend bounded [owner $pin] [list $pin [picoseconds [get_property $object slack_max]]]
     } else {
       dict lappend unconstrained [owner $pin] $pin
@@ -460,9 +417,6 @@ foreach item [sta::check_timing_cmd 0 0 0 0 1 0 0] {
 }
 set count [tcl::mathop::+ 0 {*}[lmap pins [dict values $unconstrained] {llength $pins}]]
 puts "unconstrained endpoints: $count (list in $out/check_setup.rpt)"
-if {$held} {
-  puts "  $held more are SE pins of clock gates that the mode holds open, which have no check"
-}
 dict for {part pins} $unconstrained {
   puts "  [llength $pins] in $part, for example [lindex $pins 0]"
   if {$part ne $level} {
