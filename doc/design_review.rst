@@ -20,8 +20,9 @@ same kind of review of the configuration bus's middle stage, added after
 the routed top of r24, and cases R44 and R45 from a review of the egress
 FIFO's registered full flag, added after the routed top of r25, and cases
 R46 to R48 from a review of the stall pipeline's reset and the record chain
-guides, added after run r27. Every fix is in the plan or in the interface
-chapter.
+guides, added after run r27. Case R49 came from random traffic with cut
+query packets, and case R50 from the case analysis of the sign-off modes.
+Every fix is in the plan or in the interface chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
 .. list-table::
@@ -89,11 +90,10 @@ The cases whose evidence is the routed top stay open until the release run.
      - With ``scan_en`` held at 1 in the flow's SDC, no clock passes the
        clock gates, so gated registers get no shift-mode hold repair.
      - medium
-     - The flow's SDC leaves ``scan_en`` free, and only the sign-off shift
-       mode sets it. Shift hold is reported before routing.
-     - Shift-mode hold at FF in the placed and routed runs; sign-off in mode
-       ``shift`` (run r10: shift hold -4.8 ps at FF on 3 SRAM inputs, the same
-       paths as in ``func``).
+     - No SDC holds ``scan_en`` at 1. The sign-off ``shift`` mode holds
+       ``test_mode`` alone, so it times ``scan_en`` at the shift clock and
+       the gates pass the clock to their registers.
+     - Sign-off in mode ``shift`` at both corners (run r35).
    * - R7
      - A record chain that alternates at every stage gives tile 7 half of the
        egress and tiles 0 and 1 one part in 128, so under load the block runs
@@ -591,6 +591,24 @@ The cases whose evidence is the routed top stay open until the release run.
      - low
      - Stated in the plan (Strip); the routed top's timing covers both.
      - Run r28, top timing at sign-off.
+   * - R49
+     - A query packet cut short after one beat, with a length below the
+       previous query's, leaves the previous query's elements beyond the
+       new length in the compare, since only the padding of a complete
+       packet kept them from matching. A database that holds a copy of
+       them seeds records beyond the length.
+     - high
+     - Fixed in the plan (Units and data flow): a live flag for each
+       element, written with the length, gates its compare.
+     - Top bench run ``cut_query``, which fails on the RTL without the
+       flags.
+   * - R50
+     - Both sign-off modes held ``scan_en``, so no path from it was timed,
+       and with SE held at 1 no clock passed the clock gates in ``shift``.
+     - medium
+     - Fixed in the constraints: the ``shift`` mode holds ``test_mode``
+       alone (plan, Clocks and modes).
+     - Sign-off in mode ``shift`` at both corners (run r35).
 
 The review of the stall pipeline's reset and the upper-half guides found no
 fault in the reset depth of the three stall registers, a stall in the first

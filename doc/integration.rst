@@ -263,7 +263,11 @@ then ``constraints/sxt_top.sdc``). Every input is driven by
      - ``clk_fabric``
      - 375 (30% of the period)
      - 3,000
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk_core`` and ``clk_fabric``
+     - held at 0
+     - 3,000 against each clock
+   * - ``test_mode``
      - case analysis
      - held at 0
      - held at 1
@@ -403,14 +407,19 @@ every chain passed its shift test.
      - selects the scan input of every scan flip-flop and holds every clock
        gate open through its test enable
      - 0
-     - 1
+     - 1 while the chains shift
    * - ``test_mode``
      - bypasses the reset synchronizers
      - 0
      - 1
 
-Both clocks run at 10 ns in ``shift``, and both controls are static in either
-mode. The tester holds the resets static while the chains shift.
+Both clocks run at 10 ns in ``shift``. ``test_mode`` is static in either
+mode. ``scan_en`` is 0 throughout ``func``, but in a scan test it changes
+under the 10 ns shift clock, so the ``shift`` mode leaves it free and times
+it against its port budget to the SE pin of every scan flip-flop and every
+clock gate, at both corners. The clock gates then pass the clock, and the
+shift hops of the registers behind them are timed. The tester holds the
+resets static while the chains shift.
 
 Power
 -----
@@ -615,12 +624,14 @@ Each level file sets its port delays from the mean clock arrival at the port
 registers, which it takes from the sign-off tool's ``sdc.tcl``. A chip's
 timing run needs that file, or a reference of its own for the port delays.
 
-The level files hold one exception for the flow alone. Without a mode file
-the flow would time ``scan_en`` and ``test_mode`` at the functional period,
-although they are constant in functional mode and change only under the 10 ns
-shift clock, so their setup checks are dropped and their hold checks kept.
-Both mode files hold the two ports by case analysis, so the exception is not
-applied in any mode.
+A level file read without a mode file, as the flow reads it, sets no case
+analysis on ``scan_en`` and drops only the setup checks from it, since the
+flow times it at the functional period, where it is constant. Its hold checks
+are kept. The top's level file then also holds ``test_mode`` at 0 by case
+analysis, because ``test_mode`` selects only the reset synchronizer bypass,
+and the raw resets would otherwise be timed through the west end's bypass at
+the functional period. A chip-level run that reads a level file without a
+mode file gets both settings. Neither is applied when a mode file is read.
 
 Open items
 ----------

@@ -75,7 +75,9 @@ packet has been applied.
 In ``test_mode`` = 1 the reset synchronizers are bypassed. The ingress side
 follows ``rst_fabric_n`` directly, the egress side follows it one fabric
 cycle later through the mid-strip register, and the core domain follows
-``rst_core_n`` through its three reset registers.
+``rst_core_n`` through its three reset registers. The ports then follow
+``rst_fabric_n`` alone, so the tester releases ``rst_core_n`` no later than
+``rst_fabric_n``.
 
 Block ports
 -----------
@@ -142,7 +144,7 @@ Block ports
    * - ``scan_en``
      - in
      - 1
-     - static
+     - core, fabric
      - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
@@ -183,7 +185,8 @@ Residue codes
      - padding: in a query, an element that never matches; in a residue word,
        an empty slot that is skipped
 
-Codes 24 and above never match, and an extension stops at them.
+Codes 24 and above never match. An extension stops at a database code of 24
+or above. Query codes do not end it.
 
 Ingress words
 -------------
@@ -219,7 +222,8 @@ Packets
 -------
 
 Header bits 59 to 56 give the packet type, bit 55 selects all tiles, and bits
-54 to 52 give the tile when bit 55 is 0.
+54 to 52 give the tile when bit 55 is 0. Header bits that the packet's type
+does not use are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +380,9 @@ to ``clk_core`` by the top.
    * - ``tile_id``
      - in
      - 3
-     - placement strap, constant
+     - placement strap, *k* in tile *k* of the strip, 0 to 7 from west to
+       east. A header's tile field selects the tile whose ``tile_id`` it
+       names, and that tile's records carry it.
    * - ``bcast_valid``
      - in
      - 1

@@ -167,7 +167,12 @@ query position *i* with database position *n* - (``ELEMENTS``-1) + *i*, where
 *n* is the newest residue in the array, so every element works on one diagonal
 of the comparison matrix. A word hit at element *i* needs equal codes at
 elements *i*-1, *i* and *i*\ +1 in the same cycle, and a run of adjacent word
-hits in one cycle is one diagonal segment. The hits of each group of 16 are
+hits in one cycle is one diagonal segment. An element takes part only while
+its position is below the query length. The tile's configuration keeps a
+live flag for each element, written together with the length, and an element
+whose flag is clear never matches, whatever its query register holds. A
+query packet cut short after a few beats therefore leaves no element of the
+previous query in the search beyond the new length. The hits of each group of 16 are
 captured into the group's flag FIFO together with the last flag of the group
 below it, so a run that crosses a group boundary is reported only by the group
 in which it starts. The merge loop takes the first run of the head vector,
@@ -241,11 +246,12 @@ is read and the egress ports are registered.
 
 The block has two modes. In ``func``, both clocks run at the frequencies
 above and ``scan_en`` and ``test_mode`` are 0. In ``shift``, both clocks run
-at 10 ns (100 MHz) with ``scan_en`` = 1 and ``test_mode`` = 1. Every flop is
-scanned except the reset synchronizers and the first stage of each
-synchronizer. Each tile has eight core chains. At the top, core chain *k*
-runs from ``scan_in[k]`` on the west edge through chain *k* of tiles 0 to 7
-and a share of the top's core flops to ``scan_out[k]`` on the east edge.
+at 10 ns (100 MHz) with ``test_mode`` = 1, and ``scan_en`` is 1 while the
+chains shift. Every flop is scanned except the reset synchronizers and the
+first stage of each synchronizer. Each tile has eight core chains. At the
+top, core chain *k* runs from ``scan_in[k]`` on the west edge through chain
+*k* of tiles 0 to 7 and a share of the top's core flops to ``scan_out[k]`` on
+the east edge.
 From tile 7 the chain runs west through every other one of its top flops and
 comes back east through the rest, because the scan flop checks its scan input
 at the functional period too, and a chain that began again at the west end
@@ -259,17 +265,22 @@ taken from the stitched netlist.
 
 Clock gates are placed in the RTL through ``sxt_clock_gate``: one per element
 group on its shift enable, one per FIFO write and one per extension unit
-while idle. OpenSTA passes no clock edge through a gate whose test enable is
-held at 1, so the SDC that the flow repairs against leaves ``scan_en`` free.
-Only the sign-off ``shift`` mode sets it, and shift-mode hold is reported in
-the flow before routing.
+while idle. The CLK to GCLK arcs of ``ICGx1`` are conditional on ENA and SE,
+and OpenSTA passes no rising clock edge through a gate whose SE is held at 1,
+so no constraint holds ``scan_en`` at 1. The ``shift`` mode file holds only
+``test_mode`` at 1 by case analysis. Sign-off's ``shift`` mode therefore times
+``scan_en`` at the 10 ns shift clock against its port budget (the tile's 60%
+of the period, the top's 30% of each clock's period) to the SE pin of every
+scan flop and every clock gate, at both corners. The gates pass the clock,
+so every register behind a gate is clocked and its shift hops are timed.
 
-With both ports free, the flow times ``scan_en`` and ``test_mode`` at the
-functional period, although they are constant in functional mode and change
-only under the 10 ns shift clock. The level constraints therefore drop the
-setup checks from these two ports and keep the hold checks, but only when no
-mode is read ahead of them. Both sign-off modes hold the two ports by case
-analysis, so sign-off never sees this exception.
+Without a mode file, as the flow reads them, the level files set no case
+analysis on ``scan_en``. The flow times it at the functional period, where it
+is constant, so the level files drop only the setup checks from ``scan_en``
+and keep its hold checks. The top's level file then also holds ``test_mode``
+at 0 by case analysis. ``test_mode`` selects only the reset synchronizer
+bypass, and the flow would otherwise time the raw resets through the west
+end's bypass at the functional period.
 
 Clock trees
 ~~~~~~~~~~~
