@@ -30,7 +30,7 @@
     "files": ["tb/sxt_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=dense", "+test=units", "+test=hold", "+test=guard", "+test=reset"]
+    "plusargs": ["+test=workload", "+test=dense", "+test=units", "+test=hold", "+test=guard", "+test=reset", "+test=cut_query"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sxt_model.py",

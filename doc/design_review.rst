@@ -600,8 +600,8 @@ The cases whose evidence is the routed top stay open until the release run.
      - high
      - Fixed in the plan (Units and data flow): a live flag for each
        element, written with the length, gates its compare.
-     - Top bench run ``cut_query``, which fails on the RTL without the
-       flags.
+     - Top bench run ``packets`` and tile bench run ``cut_query``, both of
+       which fail on the RTL without the flags.
    * - R50
      - Both sign-off modes held ``scan_en``, so no path from it was timed,
        and with SE held at 1 no clock passed the clock gates in ``shift``.

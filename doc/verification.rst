@@ -33,8 +33,9 @@ Top testbench
 stated clock periods and checks every egress word against the model. It also
 checks the port rules of the interface chapter in every run: data held until
 the transfer, no transfer accepted or presented while either domain is in
-reset, and the pass end word after every record of its pass. Its 11 runs are
-sign-off's bench runs, and together they must finish within 40 s.
+reset, and the pass end word after every record of its pass. Its 12 runs are
+sign-off's bench runs, the most that sign-off allows, so a new case joins the
+run that it fits. Together they must finish within 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +116,13 @@ sign-off's bench runs, and together they must finish within 40 s.
    * - ``packets``
      - Words with other tags, body beats with no packet open, residue words
        outside a pass, a query packet and a profile packet cut short, and
-       tile fields in pass start and pass end headers. Checks the records and
-       pass end words against the model.
-     - packet rules, R13
+       tile fields in pass start and pass end headers. Then two query
+       packets, each for one tile and shorter than the query before, cut after
+       the first beat, one by a header and one by a residue word inside a pass.
+       Copies of the old elements on both sides of the new length follow, so
+       an element at or beyond the length that still matched would give a
+       record. Checks the records and pass end words against the model.
+     - packet rules, query length, R13
      - passed at 192
    * - ``positions``
      - One query in every tile with staircase copies in the database, so that
@@ -152,6 +157,9 @@ Tile and extension unit testbenches
        holds until the seed can have left. ``reset`` resets the tile in
        mid-traffic with runs in every merge loop and writes threshold 0 in the
        first cycle after reset, so any leftover seed would become a record.
+       ``cut_query`` writes a length of 50 and one query beat over a query
+       of 192 elements and then streams copies of the old elements beyond
+       the new length, which must seed nothing.
      - sign-off, tile level
      - passed at 192
    * - ``tb/sxt_extend_tb.sv``
@@ -392,18 +400,13 @@ RTL form of the reset check simulates Yosys's elaboration of the sources,
 written out as Verilog without assertions. Enables and resets are then
 multiplexers, and unknowns spread as in gates. The scan check runs in
 Verilator, which has two states and no delays, so it proves the chains'
-connections and not their shift timing, which the sign-off ``shift`` mode
-times.
+connections and not their shift timing. The sign-off ``shift`` mode times
+every shift hop, those of the registers behind clock gates included, because
+it leaves ``scan_en`` free and the gates pass the clock.
 
-Flat timing holds ``scan_en`` and ``test_mode`` at 1 in the shift mode, as
-the mode's constraints do. With SE at 1, OpenSTA passes only the falling
-clock edge through ``ICGx1``, so every register behind a clock gate would be
-left unclocked without a warning. The script sets those SE pins to
-don't-care before it reads the constraints, and then confirms that the
-driver of every clock gate's SE is held at 1. The open gate passes the clock
-through its unconditional arc, and the SE pins still carry no gating check
-because no arrival reaches them. The gated registers are timed in full after
-that.
+Flat timing reads the mode files that sign-off reads, so in the shift mode
+it holds ``test_mode`` alone and times ``scan_en`` to every SE pin, and the
+clock gates pass the clock to their registers.
 
 The port budgets count from the mean clock arrival at the top's registers,
 as at sign-off, where each tile is a macro. The tiles' clock pins are

@@ -701,8 +701,32 @@ def tile_reset(rng):
     return plan.finish()
 
 
+def tile_cut_query(rng):
+    plan = TilePlan(rng)
+    old = [rng.randrange(10) for _ in range(model.ELEMENTS)]
+
+    def filler(count):
+        return [rng.randrange(10, 20) for _ in range(count)]
+
+    plan.mode(0, 100)
+    plan.query(old)
+    plan.profile([[1] * 24 for _ in range(model.ELEMENTS)])
+    plan.thresholds(0, 0)
+    length = 50
+    new = [rng.randrange(10) for _ in range(length)]
+    plan.write(model.CFG_QUERY_LENGTH, length, 0)
+    plan.write(model.CFG_QUERY, 0, model.pack_codes(new[:12]))
+    plan.thresholds(0, 0)
+    stream = filler(1200)
+    for position, segment in {300: old[100:108], 500: old[48:56], 700: old[40:60], 900: new[0:12]}.items():
+        stream[position:position + len(segment)] = segment
+    plan.pass_start()
+    plan.residues(stream)
+    return plan.finish()
+
+
 TILE_RUNS = {"workload": tile_workload, "dense": tile_dense, "units": tile_units, "hold": tile_hold,
-             "guard": tile_guard, "reset": tile_reset}
+             "guard": tile_guard, "reset": tile_reset, "cut_query": tile_cut_query}
 
 
 def tile_files(out):
@@ -1182,6 +1206,63 @@ def top_gaps(rng):
     return plan.finish()
 
 
+def cut_queries(plan, rng):
+    """Query packets cut after one beat, with a length below the query
+    before, then copies of the old elements beyond the new length."""
+
+    # Every score is +1 and the X-drop 0, so every seed becomes a record that
+    # runs to the query ends. The queries hold codes 0 to 9 and the filler
+    # codes 10 to 19, so only the copies below make word hits.
+    old = [rng.randrange(10) for _ in range(model.ELEMENTS)]
+
+    def filler(count):
+        return [rng.randrange(10, 20) for _ in range(count)]
+
+    plan.words(model.profile_packet([[1] * 24 for _ in range(model.ELEMENTS)]))
+    plan.words(model.query_packet(old))
+    plan.words(model.thresholds_packet(0, 0))
+
+    # a shorter query for tile 0, cut by a header after its first beat: its
+    # elements from 12 to 49 keep the old query and still match, and those
+    # from 50 on must not match
+    length = 50
+    new = [rng.randrange(10) for _ in range(length)]
+    plan.words(model.query_packet(new, tile=0)[:2])
+    plan.words(model.thresholds_packet(0, 0, tile=0))
+    stream = filler(1200)
+    copies = {300: old[100:108], 500: old[48:56], 700: old[40:60], 900: new[0:12],
+              1050: old[180:192]}
+    for position, segment in copies.items():
+        stream[position:position + len(segment)] = segment
+    plan.words(model.pass_start_packet())
+    plan.residues(stream)
+    plan.words(model.pass_end_packet())
+    tiles = [(0, length, list(plan.block.tiles[0].query), list(plan.block.tiles[0].db), 0)]
+
+    # a query for tile 5 shorter than one beat, cut inside a pass by a residue
+    # word, which is then taken as residues
+    length = 7
+    short = [rng.randrange(10) for _ in range(length)]
+    plan.words(model.pass_start_packet())
+    plan.residues(filler(200) + old[60:72])
+    plan.words(model.query_packet(short, tile=5)[:2])
+    cut = len(plan.block.tiles[5].db)
+    stream = filler(400)
+    copies = {100: old[5:17], 200: old[12:24], 300: short}
+    for position, segment in copies.items():
+        stream[position:position + len(segment)] = segment
+    plan.residues(stream)
+    plan.words(model.pass_end_packet())
+    tiles.append((5, length, list(plan.block.tiles[5].query), list(plan.block.tiles[5].db), cut))
+
+    # the old elements beyond each length must meet a copy of themselves
+    for tile, length, query, db, first in tiles:
+        beyond = [q for q, _ in model.find_seeds(query, model.ELEMENTS, db, first, len(db))
+                  if q + 2 >= length]
+        if not beyond:
+            sys.exit(f"make_cases: cut query case has no seed beyond the length in tile {tile}")
+
+
 def top_packets(rng):
     plan = TopPlan(rng)
     query = random_sequence(rng, model.ELEMENTS)
@@ -1216,6 +1297,7 @@ def top_packets(rng):
     plan.words(model.pass_start_packet())
     plan.residues(planted_from(rng, [query, other], 600, 0.05))
     plan.words(model.pass_end_packet())
+    cut_queries(plan, rng)
     return plan.finish()
 
 
