@@ -40,6 +40,9 @@ CI_STEPS := \
   ci-tile-early \
   ci-top-synth \
   ci-top-early \
+  ci-top-place \
+  ci-floorplan-top \
+  ci-floorplan-top-bad \
   ci-withdrawn-shape
 
 .PHONY: ci ci-steps $(CI_STEPS) signoff views model clean
@@ -99,6 +102,44 @@ ci-top-synth:
 ci-top-early:
 	$(call signoff_run,signoff/sxt_top.toml --early $(TOP_SYNTH),top_early)
 
+# the top's floorplan targets in CI, on the top placed against views of the
+# placed tile. The views and the placement run in build/ci/flow, so that no
+# stage of the flow's own build is touched or restamped.
+CI_FLOW := $(abspath $(BUILD))/ci/flow
+CI_TILE_VIEWS := $(CI_FLOW)/sxt_tile/views
+CI_TOP_PLACED := $(CI_FLOW)/sxt_top/results/3_place.odb
+ci_orfs = $(call orfs,$(1),$(2)) WORK_HOME=$(CI_FLOW)/$(1) RESULTS_DIR=$(CI_FLOW)/$(1)/results \
+  LOG_DIR=$(CI_FLOW)/$(1)/logs REPORTS_DIR=$(CI_FLOW)/$(1)/reports OBJECTS_DIR=$(CI_FLOW)/$(1)/objects \
+  TILE_VIEWS=$(CI_TILE_VIEWS)
+
+$(CI_TILE_VIEWS)/views.sha256: $(TILE_PLACED) flow/scripts/views_placed.tcl
+	rm -rf $(CI_FLOW)/sxt_tile
+	mkdir -p $(CI_FLOW)/sxt_tile/results
+	cp $(TILE_PLACED) $(TILE_RESULTS)/3_place.sdc $(CI_FLOW)/sxt_tile/results/
+	jobs=""; for corner in slow fast; do \
+	  $(call ci_orfs,sxt_tile,$(TILE_SDC)) run CORNERS=$$corner NUM_CORES=2 VIEWS_DIR=$(CI_TILE_VIEWS) \
+	    ABSTRACT_INPUT_TRANSITION=$(call abstract_input_transition,sxt_tile) \
+	    RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/views_placed.tcl RUN_LOG_NAME_STEM=views_$$corner & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; test $$status = 0
+	cd $(@D) && sha256sum sxt_tile.lef sxt_tile_slow.lib sxt_tile_fast.lib > $(@F)
+
+$(CI_TOP_PLACED): $(CI_TILE_VIEWS)/views.sha256 $(TOP_SYNTH)
+	rm -rf $(CI_FLOW)/sxt_top
+	mkdir -p $(CI_FLOW)/sxt_top/results
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/clock_period.txt $(CI_FLOW)/sxt_top/results/
+	$(call ci_orfs,sxt_top,$(TOP_SDC)) do-1_synth do-floorplan do-place
+
+ci-top-place:
+	$(MAKE) --no-print-directory $(CI_TOP_PLACED)
+
+ci-floorplan-top:
+	./$(FLOORPLAN_CHECK) $(CI_TOP_PLACED)
+
+ci-floorplan-top-bad:
+	$(call floorplan_top_bad,$(CI_TOP_PLACED),$(BUILD)/ci/checks)
+
 # hand-off views of both levels
 include flow/views.mk
 
@@ -112,6 +153,7 @@ SIGNOFF_JOBS ?= 3
 TILE_CHECKS := signoff-tile own-scan-tile own-scan-bad own-reset-tile own-floorplan own-floorplan-bad \
   own-clock-tree-tile
 TOP_CHECKS := signoff-top views own-views-bad own-scan-top own-reset-top \
+  own-floorplan-top own-floorplan-top-bad \
   own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast own-flat-bad \
   own-clock-tree-top own-vt-share own-withdrawn-shape
 FREE_CHECKS := own-stall own-stall-bad own-latency
@@ -246,6 +288,9 @@ own-withdrawn-shape:
 own-floorplan:
 	./$(FLOORPLAN_CHECK) $(TILE_FINAL)/6_final.odb
 
+own-floorplan-top:
+	./$(FLOORPLAN_CHECK) $(TOP_FINAL)/6_final.odb
+
 # four-state reset simulation of the RTL of both levels
 ci-reset-x:
 	scripts/check_reset_x.sh tile
@@ -260,6 +305,19 @@ own-floorplan-bad:
 	@grep -q '^FAIL every macro in R0' $(BUILD)/checks/floorplan_bad.log
 	@grep -q '^FAIL stack gap 0.000 um' $(BUILD)/checks/floorplan_bad.log
 	@echo "check_floorplan rejected the broken tile as expected"
+
+# a copy of a top database with a 13.5 um channel: $(call floorplan_top_bad,DATABASE,FOLDER)
+define floorplan_top_bad
+@mkdir -p $(2)
+GOOD_ODB=$(1) BAD_ODB=$(2)/top_bad.odb openroad -no_init -no_splash -exit tests/cases/floorplan_top_bad.tcl
+@if ./$(FLOORPLAN_CHECK) $(2)/top_bad.odb > $(2)/floorplan_top_bad.log 2>&1; then \
+  echo "check_floorplan passed a top with a 13.5 um channel"; exit 1; fi
+@grep -q '^FAIL channel 6 to 7 is 13.50 um' $(2)/floorplan_top_bad.log
+@echo "check_floorplan rejected the broken top as expected"
+endef
+
+own-floorplan-top-bad:
+	$(call floorplan_top_bad,$(TOP_FINAL)/6_final.odb,$(BUILD)/checks)
 
 ci-reset-x-bad:
 	@mkdir -p $(BUILD)/ci

@@ -43,6 +43,7 @@ nothing after r17 has been through a release run.
 | Stall holds the broadcast within 7 core cycles | 5 cycles at most, 242 stalls | 6 cycles at most with the relay, age guards included, 312 stalls; skid FIFO peak 11 of 16 entries (r24) |
 | SLVT at most 28% of cells | 0.59% of the tile's cells, 0.96% of the top's, 0.61% of the block's | 0.56% of the tile's cells, 1.22% of the top's, 0.60% of the block's (r24) |
 | Utilization 54% per tile | 53.6% routed, die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) | 54.0% routed (r24, floorplan check), die unchanged |
+| Plain channels between tiles at most 12 um | not checked at the top | r35 (to come) |
 | Strip at most 244,000 um2 and 180 um high | 1,352.052 x 180 um, 243,369 um2 | unchanged (r24) |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check and the views' LEF check pass at both levels | routing check passes at both levels (r24) |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (926 or 927 flops), 9 at the top; shift simulation passes on both final netlists | shift simulation passes on both final netlists (r24) |
@@ -69,9 +70,11 @@ It runs, at both levels, `signoff run --only
 lock,design,bench,coverage,mutants`, the extension unit's latency check, the
 four-state reset simulation of the RTL, the tile's flow through global
 placement with its floorplan and scan check and a scan shift simulation of
-the placed tile, the top's synthesis, `signoff run --early` on the placed tile
-and the synthesized top, the withdrawn-shape check, and the bad inputs that
-the project's own checks must reject.
+the placed tile, the top's synthesis, the top's floorplan and placement
+against views of the placed tile with the floorplan check of the placed top
+(in `build/ci/flow`, apart from the flow's own stages), `signoff run --early`
+on the placed tile and the synthesized top, the withdrawn-shape check, and
+the bad inputs that the project's own checks must reject.
 
 `make signoff` builds both levels from the checkout to GDS, each through a
 scripted ECO round on its routed database, and judges them: `signoff run` on
