@@ -175,6 +175,8 @@ $(SIGNOFF_LOGS)/%.result:
 $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .result,build-top $(TILE_CHECKS))): $(SIGNOFF_LOGS)/build-tile.result
 $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .result,$(TOP_CHECKS))): $(SIGNOFF_LOGS)/build-top.result
 $(SIGNOFF_LOGS)/own-views-bad.result: $(SIGNOFF_LOGS)/views.result
+# the top's levels check reads the tile's sign-off report
+$(SIGNOFF_LOGS)/signoff-top.result: $(SIGNOFF_LOGS)/signoff-tile.result
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
