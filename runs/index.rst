@@ -362,6 +362,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - top: DRC (3,547 s), LVS, routing, IR pass; slew: no pin over; record fails on cell area, wire length, setup and power (the tiles missing from the partial run)
      - top cell area 3,206.0 um2; die unchanged
+   * - r35
+     - 948802d (tile, ``make build-tile``), 027174a (top and checks, ``make signoff``), ``FLOW_CORES=12``, empty build
+     - tile, top
+     - both routed; tile sign-off PASS; top sign-off stopped in DRC at the landing; slack, electrical and clocks run alone on the top
+     - tile +5.9; top +3.1 (functional), -10.4 ns in shift (3,614 endpoints from scan_en); flat +3.1
+     - 0
+     - tile +4.0; top +3.1; flat +3.1
+     - 0
+     - tile: DRC, LVS pass; top: not finished
+     - tile cell area 6,683.7 um2, 54.3% routed (over the 54% target); die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -384,13 +394,15 @@ with half-spine guides and the ECO round's tap balancing", and the trial
 r29 as "r29: the top with exact tile views and layers by resistance
 (trial)", run r30 as "r30: make signoff from an empty build with exact
 tile views", run r31 as "r31: the broadcast stage clocked early, and
-every tile pin tunable", and runs r32 and r33 as "r32 and r33: the top
-from placement, and block-input buffers in the ECO round". Run r21 was a start of ``make
+every tile pin tunable", runs r32 and r33 as "r32 and r33: the top
+from placement, and block-input buffers in the ECO round", and run r35 as
+"r35: make signoff from an empty build with the element live flags and the
+timed scan mode". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
-Sign-off's recorded figures are in ``signoff.csv`` (both levels from r24,
-the top's timing figures from r28), the routed top of r28 in
-``sxt_top_final.png``,
-the routed tile's picture of r24 in ``sxt_tile_final.png``, the placed top
+Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r35,
+the top's from r24 with its timing figures from r28), the routed top of r35
+in ``sxt_top_final.png``,
+the routed tile's picture of r35 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r24's routed top in
 ``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed
 top (the ends of tiles 3 and 4, with the spine and the broadcast stage
