@@ -75,13 +75,30 @@ edge_ports $fabric_outside $fabric_test_budget {scan_in[8]} {scan_out[8]}
 edge_ports $core_outside $core_test_budget {scan_en test_mode} {}
 edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
 
-# The flow times scan_en at the functional periods, where it is constant, and
-# it changes only under the 10 ns shift clocks. The flow therefore drops its
-# setup checks and keeps its hold checks. Sign-off never reads this
-# exception, since every mode file sets test_case. The shift mode times
-# scan_en in full at its 10 ns clock.
+# scan_en and test_mode are given against both clocks, since each reaches
+# registers of both. A register samples them on its own clock, so the delay
+# given against one clock times only that clock's registers. The pairs across
+# the clocks are no paths, and without these exceptions the 943 ps crossing
+# bound below would hold scan_en's fabric-timed arrival into core registers.
+set_false_path -from [get_clocks clk_core] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_fabric]
+set_false_path -from [get_clocks clk_fabric] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_core]
+
+# The flow times scan_en at the functional periods, where it is constant; it
+# changes only under the 10 ns shift clocks. Sign-off never reads this
+# bound, since every mode file sets test_case, and its shift mode times
+# scan_en in full at 10 ns with 30% of the period outside. The flow holds
+# scan_en's paths to 6.5 ns from the clock edge, its input delay included:
+# 0.8 ns inside the shift mode's 7 ns, so that setup repair and hold repair
+# keep its tree within the shift mode's budget. Until the clock trees are
+# built the bound is 50 ns, which leaves scan_en's 3,600-load net out of
+# the placer's timing weights; its tree is built after placement
+# (flow/scripts/top_scan_enable.tcl). Each bound replaces the one before.
 if {![info exists test_case]} {
-  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_delay 6500 -from [get_ports scan_en]
+  } else {
+    set_max_delay 50000 -from [get_ports scan_en]
+  }
 }
 
 # resets

@@ -1,3 +1,6 @@
+# scan_en's tree comes first (flow/scripts/top_scan_enable.tcl says why)
+source $::env(FLOW_SCRIPTS)/top_scan_enable.tcl
+
 # buffers on nets that the flow holds constant
 # repair_design and buffer_ports pass over any net whose driver the timer
 # holds constant, and sign-off checks slew on every net. The flow's SDC holds
