@@ -624,10 +624,16 @@ Each level file sets its port delays from the mean clock arrival at the port
 registers, which it takes from the sign-off tool's ``sdc.tcl``. A chip's
 timing run needs that file, or a reference of its own for the port delays.
 
+The top's level file gives ``scan_en`` and ``test_mode`` an input delay
+against each clock and a false path across the clocks through those ports, so
+that each delay times only its own clock's registers.
+
 A level file read without a mode file, as the flow reads it, sets no case
-analysis on ``scan_en`` and drops only the setup checks from it, since the
-flow times it at the functional period, where it is constant. Its hold checks
-are kept. The top's level file then also holds ``test_mode`` at 0 by case
+analysis on ``scan_en``, since the flow times it at the functional period,
+where it is constant. The tile's level file drops only the setup checks from
+it. The top's level file holds its paths to 6.5 ns from the clock edge once
+``::clock_tree_built`` is set, and to 50 ns before, in place of the shift
+mode's 7 ns. Hold checks are kept at both levels. The top's level file then also holds ``test_mode`` at 0 by case
 analysis, because ``test_mode`` selects only the reset synchronizer bypass,
 and the raw resets would otherwise be timed through the west end's bypass at
 the functional period. A chip-level run that reads a level file without a

@@ -274,11 +274,26 @@ of the period, the top's 30% of each clock's period) to the SE pin of every
 scan flop and every clock gate, at both corners. The gates pass the clock,
 so every register behind a gate is clocked and its shift hops are timed.
 
+The top gives ``scan_en`` and ``test_mode`` an input delay against each of
+its clocks, since each reaches registers of both. A false path across the
+clocks through those ports keeps the delay given against one clock to that
+clock's registers, so the 943 ps bound between the clocks does not apply to
+them.
+
 Without a mode file, as the flow reads them, the level files set no case
-analysis on ``scan_en``. The flow times it at the functional period, where it
-is constant, so the level files drop only the setup checks from ``scan_en``
-and keep its hold checks. The top's level file then also holds ``test_mode``
-at 0 by case analysis. ``test_mode`` selects only the reset synchronizer
+analysis on ``scan_en``, and the flow times it at the functional period, where
+it is constant. The tile's level file drops only the setup checks from
+``scan_en`` and keeps its hold checks. The top's level file, where
+``scan_en`` runs the length of the strip, holds its paths to 6.5 ns from the
+clock edge once the clock trees are built: 0.8 ns inside the 7 ns that the
+shift mode leaves after its 30% outside, so that setup and hold repair keep
+its tree within the shift mode's budget. Before the trees the bound is
+50 ns, which keeps the net's 3,600 loads out of the placer's timing weights.
+A hook after the placer's repair takes the placer's buffers off the net and
+builds its tree: groups of at most 16 loads behind a BUFx4, clusters of at
+most eight groups behind a BUFx8, and a trunk from the port along the spine
+with a BUFx12 repeater every 100 um. The top's level file then also holds
+``test_mode`` at 0 by case analysis. ``test_mode`` selects only the reset synchronizer
 bypass, and the flow would otherwise time the raw resets through the west
 end's bypass at the functional period.
 
