@@ -77,11 +77,15 @@ edge_ports $fabric_outside $fabric_test_budget {scan_en test_mode} {} -add_delay
 
 # scan_en and test_mode are given against both clocks, since each reaches
 # registers of both. A register samples them on its own clock, so the delay
-# given against one clock times only that clock's registers. The pairs across
-# the clocks are no paths, and without these exceptions the 943 ps crossing
-# bound below would hold scan_en's fabric-timed arrival into core registers.
-set_false_path -from [get_clocks clk_core] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_fabric]
-set_false_path -from [get_clocks clk_fabric] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_core]
+# given against the other clock is bounded by the capturing clock's period,
+# the budget of the delay given against that clock, in place of the 943 ps
+# crossing bound below, which would otherwise hold scan_en's fabric-timed
+# arrival into core registers. The bound outranks the crossing bound, since
+# it names the ports.
+set_max_delay $fabric_period -ignore_clock_latency \
+  -from [get_clocks clk_core] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_fabric]
+set_max_delay $core_period -ignore_clock_latency \
+  -from [get_clocks clk_fabric] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_core]
 
 # The flow times scan_en at the functional periods, where it is constant; it
 # changes only under the 10 ns shift clocks. Sign-off never reads this
