@@ -625,8 +625,10 @@ registers, which it takes from the sign-off tool's ``sdc.tcl``. A chip's
 timing run needs that file, or a reference of its own for the port delays.
 
 The top's level file gives ``scan_en`` and ``test_mode`` an input delay
-against each clock and a false path across the clocks through those ports, so
-that each delay times only its own clock's registers.
+against each clock. A path from the delay given against one clock into the
+other clock's registers is bounded by the capturing clock's period
+(``set_max_delay -ignore_clock_latency`` through the ports), which outranks
+the 943 ps bound between the clocks.
 
 A level file read without a mode file, as the flow reads it, sets no case
 analysis on ``scan_en``, since the flow times it at the functional period,

@@ -275,10 +275,10 @@ scan flop and every clock gate, at both corners. The gates pass the clock,
 so every register behind a gate is clocked and its shift hops are timed.
 
 The top gives ``scan_en`` and ``test_mode`` an input delay against each of
-its clocks, since each reaches registers of both. A false path across the
-clocks through those ports keeps the delay given against one clock to that
-clock's registers, so the 943 ps bound between the clocks does not apply to
-them.
+its clocks, since each reaches registers of both. A register samples them on
+its own clock, so a path that starts from the delay given against the other
+clock is bounded by the capturing clock's period, the budget of the delay
+given against that clock, in place of the 943 ps bound between the clocks.
 
 Without a mode file, as the flow reads them, the level files set no case
 analysis on ``scan_en``, and the flow times it at the functional period, where
