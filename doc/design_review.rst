@@ -21,7 +21,8 @@ the routed top of r24, and cases R44 and R45 from a review of the egress
 FIFO's registered full flag, added after the routed top of r25, and cases
 R46 to R48 from a review of the stall pipeline's reset and the record chain
 guides, added after run r27. Case R49 came from random traffic with cut
-query packets, and case R50 from the case analysis of the sign-off modes.
+query packets, case R50 from the case analysis of the sign-off modes, and
+case R51 from the shift mode's timing of ``scan_en`` at the top.
 Every fix is in the plan or in the interface chapter.
 The cases whose evidence is the routed top stay open until the release run.
 
@@ -609,6 +610,19 @@ The cases whose evidence is the routed top stay open until the release run.
      - Fixed in the constraints: the ``shift`` mode holds ``test_mode``
        alone (plan, Clocks and modes).
      - Sign-off in mode ``shift`` at both corners (run r35).
+   * - R51
+     - At the top, ``scan_en`` has an input delay against each clock, so
+       the 943 ps bound between the clocks held its fabric-timed arrival
+       into core registers. The flow dropped its setup checks, and the
+       placer's repair strung its net along the strip as a series of about
+       90 buffers, 7 ns from the port to the east end at SS.
+     - medium
+     - Fixed in the constraints and the flow (plan, Clocks and modes): the
+       capturing clock's period as the bound across the clocks through the
+       port, a 6.5 ns bound in
+       the flow once the trees are built, and a tree built after the
+       placer's repair.
+     - Sign-off in mode ``shift`` at both corners on the top of run r36.
 
 The review of the stall pipeline's reset and the upper-half guides found no
 fault in the reset depth of the three stall registers, a stall in the first
