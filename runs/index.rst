@@ -372,6 +372,16 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - tile: DRC, LVS pass; top: not finished
      - tile cell area 6,683.7 um2, 54.3% routed (over the 54% target); die unchanged
+   * - r36
+     - f0f2226 (top, ``make signoff``), bbef51a (checks, ``make signoff``), ``FLOW_CORES=12``; r35's tile
+     - top
+     - routed; sign-off PASS at both levels; every own check but the tile's floorplan passes
+     - tile +5.9; top +13.6 (both modes); flat +5.9 (functional), +650 (shift)
+     - 0
+     - tile +4.0; top +2.0; flat +2.0
+     - 0
+     - top: SIGNOFF PASS, 30 checks; DRC 0 on 490 windows, LVS, routing, IR 1.61% pass
+     - top cell area 3,220.0 um2 (3,050.0 in r24); die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -395,15 +405,15 @@ r29 as "r29: the top with exact tile views and layers by resistance
 (trial)", run r30 as "r30: make signoff from an empty build with exact
 tile views", run r31 as "r31: the broadcast stage clocked early, and
 every tile pin tunable", runs r32 and r33 as "r32 and r33: the top
-from placement, and block-input buffers in the ECO round", and run r35 as
+from placement, and block-input buffers in the ECO round", run r35 as
 "r35: make signoff from an empty build with the element live flags and the
-timed scan mode". Run r21 was a start of ``make
+timed scan mode", and run r36 as "r36: the top with a scan enable tree and
+bounded scan_en crossings". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r35,
-the top's from r24 with its timing figures from r28), the routed top of r35
-in ``sxt_top_final.png``,
+the top's from r36), the routed top of r36 in ``sxt_top_final.png``,
 the routed tile's picture of r35 in ``sxt_tile_final.png``, the placed top
-of r24 in ``sxt_top_placed.png``, the west end of r24's routed top in
+of r24 in ``sxt_top_placed.png``, the west end of r36's routed top in
 ``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed
 top (the ends of tiles 3 and 4, with the spine and the broadcast stage
 under them) in ``sxt_top_final_mid.png``.
