@@ -18,37 +18,36 @@ profile banks and the window SRAM, over the south band with the element array.
 
 ## Targets and measured results
 
-The figures are those of run r35 (the run record "r35: make signoff from an
-empty build with the element live flags and the timed scan mode"): both
-levels from an empty build at `FLOW_CORES=12`, the tile by `make build-tile`
-of commit 948802d and the top and every check by `make signoff` of 027174a,
-which found the tile's stages current. The top's own sign-off step was still
-in its DRC when the run was stopped, so its timing is that of a
-`signoff run --only slack,electrical,clocks` on the same database. The SRAMs have
-typical-only timing views, derated 10%, so every timing figure that touches
-them is an estimate. Release 1.0 is run r17; nothing since has been through
-a release run.
+The figures are those of run r36 (the run record "r36: the top with a scan
+enable tree and bounded scan_en crossings"): the top built from synthesis by
+`make signoff FLOW_CORES=12` of commit f0f2226, on r35's tile, whose stages
+its stamps found current, and every check run by `make signoff
+FLOW_CORES=12` of bbef51a, which found both levels current. The tile's
+build figures are r35's (`make build-tile` of 948802d from an empty build).
+The SRAMs have typical-only timing views, derated 10%, so every timing
+figure that touches them is an estimate. Release 1.0 is run r17; nothing
+since has been through a release run.
 
-| Target (requirements) | Measured in r35 |
+| Target (requirements) | Measured in r36 |
 |---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile +5.9 ps; top +3.1 ps in the functional mode; flat +3.1 ps |
-| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | passes; flat +45.9 ps |
-| Hold at FF, 8 ps uncertainty | tile +4.0 ps; top +3.1 ps in both modes; flat +3.1 ps in the functional mode |
-| Scan shift at 100 MHz, `scan_en` timed to every SE pin | tile: setup +2,011 ps, hold +4.0 ps; top: setup -10.4 ns at SS on 3,614 of 11,609 endpoints, every one from `scan_en` (Status), hold +3.1 ps; flat shift setup -10.3 ns on the same paths |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile +5.9 ps; top +13.6 ps; flat +5.9 ps |
+| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | passes; flat +34.4 ps |
+| Hold at FF, 8 ps uncertainty | tile +4.0 ps; top +2.0 ps in both modes; flat +2.0 ps in both modes |
+| Scan shift at 100 MHz, `scan_en` timed to every SE pin | tile: setup +2,011 ps, hold +4.0 ps; top: setup +650 ps at SS, hold +2.0 ps at FF; flat: setup +650 ps at SS, hold +2.0 ps at FF |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC |
 | Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench) |
 | Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal |
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
-| SLVT at most 28% of cells | 0.61% of the tile's cells, 0.66% of the top's, 0.62% of the block's |
+| SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
 | Utilization 54% per tile | 54.3% routed, over the target (Status); die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
-| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at the tile |
+| Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.98% |
-| Power at the workload | tile 81.8 mW |
-| About 222,000 cells, 26,000 a tile | tile 43,957 synthesized cells |
-| Sign-off (`signoff run`, every check, both levels) | tile SIGNOFF PASS (27 checks); top: see Status |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.98%; top 1.61% |
+| Power at the workload | tile 81.8 mW; top 665.1 mW with the eight tiles |
+| About 222,000 cells, 26,000 a tile | tile 43,957 synthesized cells; top 16,575 |
+| Sign-off (`signoff run`, every check, both levels) | tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (30 checks) |
 
 ## Use
 
@@ -77,7 +76,7 @@ tile's checks run beside the top's build (`SIGNOFF_JOBS`, default 3 steps at
 a time; OpenROAD at `FLOW_CORES` threads, default 8, sign-off at 8 cores,
 flat timing at 2). `build/signoff-logs/summary.txt` lists each step with its
 result and wall time. The stages' stamps hold the thread count, so a build
-at another `FLOW_CORES` redoes its stages. In r35, at `FLOW_CORES=12`, the tile took 165 minutes (38 of them detailed routing and 103 an ECO round whose third routing session was clean) and the top 108 from its detailed route (44 detailed routing, 47 an ECO round).
+at another `FLOW_CORES` redoes its stages. In r35, at `FLOW_CORES=12`, the tile took 165 minutes (38 of them detailed routing and 103 an ECO round whose third routing session was clean). In r36 the top took 126 minutes from synthesis to its views (32 of them detailed routing), beside the tile's checks and a CI run, and the checks of both levels took 68 minutes.
 
 `make views` writes the hand-off views of both levels to `build/views/` (see
 the integration notes). `make model` regenerates the test cases from the
@@ -107,33 +106,24 @@ time into `build/platform` without the withdrawn shape.
 
 ## Status
 
-The design is not signed off. Run r35 built both levels from an empty build
-with the element live flags (review case R49) and the `shift` mode that
-holds `test_mode` alone (R50). The tile signed off (SIGNOFF PASS, 27
-checks, setup +5.9 ps and hold +4.0 ps, both modes). The top meets setup
-(+3.1 ps at SS) and hold (+3.1 ps at FF) in the functional mode and hold in
-the shift mode, and its floorplan check passes on the final database.
-The top's `signoff run` was stopped in its DRC (181 of 490 windows) when
-this was landed, so the top has no verdict from r35. Its slack, electrical
-and clocks checks ran on the final database by themselves: electrical and
-clocks pass, slack fails on the shift setup below. Every own check of the
-top passed but flat timing in the shift mode.
+Both levels pass sign-off in run r36: the tile (r35's, SIGNOFF PASS, 27
+checks, setup +5.9 ps and hold +4.0 ps) and the top (SIGNOFF PASS, 30
+checks, setup +13.6 ps at SS and hold +2.0 ps at FF). The `shift` mode
+times `scan_en` to every SE pin at both levels (review cases R50 and R51):
+at the top its net is a tree of groups, clusters and a trunk along the
+spine, and its paths across the clocks are bounded by the capturing clock's
+period. Every own check passes but the tile's floorplan check.
 
-Open, each in `signoff/pending` with its figure and cause (r35):
+Open:
 
-- The top's shift-mode setup from `scan_en` misses by 10.4 ns at SS on
-  3,614 endpoints. The crossing bound of 943 ps between `clk_core` and
-  `clk_fabric` also binds `scan_en`, whose input delay is given against
-  both clocks. Without that bound `scan_en` still misses by 323 ps into the
-  east end's core registers, since the flow drops its setup checks and its
-  top net became a series of about 90 buffers, 7.0 ns long at SS. Flat
-  timing reads the same paths (-10.3 ns).
-- The routed tile's utilization is 54.3% against the 54% target, since the
-  192 live flags and their decode add about 80 um2 of cells. The floorplan
-  check fails on it; the die stays at the locked 25,672 um2.
-- The top's sign-off figures are not recorded in `runs/signoff.csv` while
-  its shift setup is open; the tile's are r35's.
+- The routed tile's utilization is 54.3% against the 54% target
+  (`signoff/pending`), since the 192 element live flags and their decode
+  add about 80 um2 of cells. The floorplan check fails on it; the die stays
+  at the locked 25,672 um2. A cheaper form of the flags needs a new tile.
 - The tile's port buffers stand far from their pins, since global placement
   moves them after `buffer_ports` (the run record "r32 and r33").
+- Message number FLW 986 is given by three scripts (the top's clock
+  balance, the scan enable tree and the ECO round), so a log search on it
+  finds all three.
 - The flow's stamps hold the thread count, so a build at another
   `FLOW_CORES` redoes its stages.
