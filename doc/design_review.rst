@@ -599,10 +599,11 @@ The cases whose evidence is the routed top stay open until the release run.
        packet kept them from matching. A database that holds a copy of
        them seeds records beyond the length.
      - high
-     - Fixed in the plan (Units and data flow): a live flag for each
-       element, written with the length, gates its compare.
+     - Fixed in the plan (Units and data flow): a live mask, one bit for
+       each element decoded from the stored query length, gates its
+       compare.
      - Top bench run ``packets`` and tile bench run ``cut_query``, both of
-       which fail on the RTL without the flags.
+       which fail on the RTL without the mask.
    * - R50
      - Both sign-off modes held ``scan_en``, so no path from it was timed,
        and with SE held at 1 no clock passed the clock gates in ``shift``.

@@ -168,11 +168,13 @@ query position *i* with database position *n* - (``ELEMENTS``-1) + *i*, where
 of the comparison matrix. A word hit at element *i* needs equal codes at
 elements *i*-1, *i* and *i*\ +1 in the same cycle, and a run of adjacent word
 hits in one cycle is one diagonal segment. An element takes part only while
-its position is below the query length. The tile's configuration keeps a
-live flag for each element, written together with the length, and an element
-whose flag is clear never matches, whatever its query register holds. A
-query packet cut short after a few beats therefore leaves no element of the
-previous query in the search beyond the new length. The hits of each group of 16 are
+its position is below the query length. The tile's configuration decodes a
+live mask from the stored length register, one bit for each element, and an
+element whose bit is clear never matches, whatever its query register holds.
+The mask holds no state of its own: groups below the length's group are
+live, and in the length's group the elements below the length's low four
+bits. A query packet cut short after a few beats therefore leaves no element
+of the previous query in the search beyond the new length. The hits of each group of 16 are
 captured into the group's flag FIFO together with the last flag of the group
 below it, so a run that crosses a group boundary is reported only by the group
 in which it starts. The merge loop takes the first run of the head vector,

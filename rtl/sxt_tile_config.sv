@@ -72,17 +72,33 @@ module sxt_tile_config
     prof_addr <= port_addr[7:0];
   end
 
-  // Element live flags: element i takes part in word hits only while i is
-  // below the query length. They are written with the length, so they hold
-  // whatever a cut query packet left in the element registers out of the
-  // compare.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      query_live <= '0;
-    end else if (selected && port_kind == CFG_QUERY_LENGTH) begin
-      for (int i = 0; i < ELEMENTS; i++) begin
-        query_live[i] <= 9'(i) < port_addr;
-      end
+  // Element live mask: element i takes part in word hits only while i is
+  // below the stored query length, whatever a cut query packet left in its
+  // query register. The mask is decoded from the length register, split at
+  // the group size: groups below the length's group are live, and in the
+  // length's own group the elements below the length's low bits.
+  localparam int LOW_BITS = $clog2(GROUP_SIZE);
+
+  logic [QLEN_BITS-LOW_BITS-1:0] length_group;
+  logic [LOW_BITS-1:0]           length_low;
+  logic [GROUPS-1:0]             group_below;
+  logic [GROUPS-1:0]             group_at;
+  logic [GROUP_SIZE-1:0]         low_below;
+
+  assign length_group = query_length[QLEN_BITS-1:LOW_BITS];
+  assign length_low = query_length[LOW_BITS-1:0];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_below[g] = (QLEN_BITS-LOW_BITS)'(g) < length_group;
+      group_at[g] = (QLEN_BITS-LOW_BITS)'(g) == length_group;
+    end
+    for (int j = 0; j < GROUP_SIZE; j++) begin
+      low_below[j] = LOW_BITS'(j) < length_low;
+    end
+    for (int i = 0; i < ELEMENTS; i++) begin
+      query_live[i] = group_below[i / GROUP_SIZE]
+        || (group_at[i / GROUP_SIZE] && low_below[i % GROUP_SIZE]);
     end
   end
 
