@@ -94,6 +94,11 @@ rename design_is_routed eco_design_is_routed
 proc design_is_routed { args } {
   return 0
 }
+# repair removes no buffer. Removing one merges the global routes of its
+# two nets, which the incremental router takes from the routed database's
+# guides, and the merge found no segment at the buffer's pin on the tile of
+# run r37 (GRT-0703), which stopped the round at its first move.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
