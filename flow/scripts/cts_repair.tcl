@@ -607,6 +607,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   set taps [::register_taps $root]
+  # nets of the register tree: its root and the outputs of its buffers. A
+  # leaf fed from elsewhere is behind a clock gate, and on a register tap it
+  # would lose its gate: r37's tile moved a leaf of a flag FIFO entry's gated
+  # clock, two of whose registers begin scan chains, onto the register tree,
+  # and sign-off's equivalence check found 10 of the entry's registers
+  # loading on every cycle.
+  set tree_nets [dict create [$root getName] 1]
+  foreach tap $taps {
+    dict set tree_nets [[lindex $tap 0] getName] 1
+  }
   set moved 0
   # one moved leaf a tap in each pass, since each adds its wire to the tap,
   # and no leaf that moves serves as a tap, which would chain them
@@ -629,6 +639,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set input [[$driver getInst] findITerm A]
     set feed [$input getNet]
+    if { $feed eq "NULL" || ![dict exists $tree_nets [$feed getName]] } {
+      utl::info FLW 999 [format "%s: port registers %+.1f ps from the mean, behind a clock gate, not moved" $leaf $error]
+      continue
+    }
     set target [expr {[::pin_arrival [::clock_net_driver $feed]] - $error}]
     lassign [$input getAvgXY] found x y
     # no tap below the moved buffer, which would close a loop
