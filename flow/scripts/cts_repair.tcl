@@ -612,7 +612,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # would lose its gate: r37's tile moved a leaf of a flag FIFO entry's gated
   # clock, two of whose registers begin scan chains, onto the register tree,
   # and sign-off's equivalence check found 10 of the entry's registers
-  # loading on every cycle.
+  # loading on every cycle. Such a leaf may only move up its own gate's
+  # tree, as far as the gate's output.
   set tree_nets [dict create [$root getName] 1]
   foreach tap $taps {
     dict set tree_nets [[lindex $tap 0] getName] 1
@@ -639,8 +640,49 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set input [[$driver getInst] findITerm A]
     set feed [$input getNet]
-    if { $feed eq "NULL" || ![dict exists $tree_nets [$feed getName]] } {
-      utl::info FLW 999 [format "%s: port registers %+.1f ps from the mean, behind a clock gate, not moved" $leaf $error]
+    if { $feed eq "NULL" } {
+      continue
+    }
+    if { ![dict exists $tree_nets [$feed getName]] } {
+      # the nets above the leaf in its gate's tree, up to the gate's output,
+      # each with the arrival at its driver
+      set above {}
+      set net $feed
+      set gated 0
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set up [::clock_net_driver $net]
+        if { $up eq "" } {
+          break
+        }
+        set up_master [[[$up getInst] getMaster] getName]
+        if { [string match ICG* $up_master] } {
+          set gated 1
+          break
+        }
+        if { ![string match BUF* $up_master] } {
+          break
+        }
+        set net [[[$up getInst] findITerm A] getNet]
+        if { $net eq "NULL" || [::clock_net_driver $net] eq "" } {
+          break
+        }
+        set net_driver [::clock_net_driver $net]
+        lassign [$net_driver getAvgXY] found up_x up_y
+        lappend above [list $net [::pin_arrival $net_driver] $up_x $up_y]
+      }
+      set target [expr {[::pin_arrival [::clock_net_driver $feed]] - $error}]
+      lassign [$input getAvgXY] found x y
+      set best [expr {$gated && [llength $above] ? [::nearest_tap $above $target $x $y 2.0] : ""}]
+      if { $best ne "" && abs([lindex $best 1] - $target) < abs($error) - $port_limit / 2 } {
+        lassign $best net arrival
+        $input disconnect
+        $input connect $net
+        utl::info FLW 999 [format "%s: port registers %+.1f ps from the mean, behind a clock gate, from %s to %s of its gate's tree (%.1f ps for %.1f)" \
+          $leaf $error [$feed getName] [$net getName] $arrival $target]
+        incr moved
+      } else {
+        utl::info FLW 999 [format "%s: port registers %+.1f ps from the mean, behind a clock gate, not moved" $leaf $error]
+      }
       continue
     }
     set target [expr {[::pin_arrival [::clock_net_driver $feed]] - $error}]
