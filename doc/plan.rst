@@ -977,9 +977,10 @@ The requirements estimate the block at about 222,000 cells, 26,000 a tile and
 gave 49,274 cells a tile and 410,685 for the block (run r01), so ``ELEMENTS``
 was set to 192, the smallest size that the requirements accept. The array
 and its FIFOs shrank by a quarter while the four unit columns stayed as they
-were. At 192 elements the block is still 60% over the estimate, and no
+were. At 192 elements the block is still 63% over the estimate, and no
 smaller array is allowed. The function is complete and nothing is padded or
-cut, so the planned size is the synthesized one.
+cut, so the planned size is the synthesized one: 43,274 cells a tile and
+362,767 for the block (runs r37 and r36).
 
 .. list-table::
    :header-rows: 1
@@ -991,29 +992,31 @@ cut, so the planned size is the synthesized one.
      - SRAMs
    * - tile
      - about 26,000
-     - 42,221
-     - 7,470
+     - 43,274
+     - 7,615
      - 12
    * - top logic
      - about 14,000
-     - 16,378
-     - 3,541
+     - 16,575
+     - 3,624
      - 0
    * - block, eight tiles and the top
      - about 222,000
-     - 354,146
-     - 63,301
+     - 362,767
+     - 64,544
      - 96
 
-The planned counts are the standard cells of the netlists that sign-off
-read in runs r10 (tile) and r11 (top), and they leave out the SRAMs and the
-tile instances. Run r03, the first synthesis at 192 elements, counted 42,220
-and 16,507 from the hierarchy totals of the synthesis report, 354,267 for the
-block, which differs from the planned block by 0.03%.
+The planned counts are the standard cells of the synthesized netlists that
+sign-off read, the tile's in run r37 and the top's in run r36, and they
+leave out the SRAMs and the tile instances. The flip-flops are those of the same netlists; the tile has 128
+clock gates besides and the top 16. Scan, the clock trees and the repairs
+come after synthesis and are not counted here.
 
-The tables below give where the cells go. They sum the local counts of every
-instance in the synthesis statistics of the same netlists, so each row holds
-its own clock gates and age compares.
+The tables below give where the cells went in the first netlists at 192
+elements, runs r10 (tile) and r11 (top), which held 42,221 and 16,378
+cells. They sum the local counts of every instance in the synthesis
+statistics of those netlists, so each row holds its own clock gates and age
+compares.
 
 .. list-table::
    :header-rows: 1
