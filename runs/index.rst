@@ -382,6 +382,19 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - 0
      - top: SIGNOFF PASS, 30 checks; DRC 0 on 490 windows, LVS, routing, IR 1.61% pass
      - top cell area 3,220.0 um2 (3,050.0 in r24); die unchanged
+   * - r37
+     - d3a1f66 and 17b5bd5 (tile, ``make build-tile``), ``FLOW_CORES=12``;
+       a second tile from the clock tree on b2942b2, not finished
+     - tile
+     - routed; sign-off FAIL (equivalence, RTL, gate simulation, slack, IR);
+       the floorplan check passes
+     - tile -12.3
+     - tile -74.1 (12 endpoints)
+     - tile -0.035
+     - 0
+     - tile: DRC 0, LVS pass; IR 1.051% over the 1.0% limit
+     - tile cell area 6,610.0 um2, 53.995% routed (at or under the 54%
+       target); die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -407,8 +420,9 @@ tile views", run r31 as "r31: the broadcast stage clocked early, and
 every tile pin tunable", runs r32 and r33 as "r32 and r33: the top
 from placement, and block-input buffers in the ECO round", run r35 as
 "r35: make signoff from an empty build with the element live flags and the
-timed scan mode", and run r36 as "r36: the top with a scan enable tree and
-bounded scan_en crossings". Run r21 was a start of ``make
+timed scan mode", run r36 as "r36: the top with a scan enable tree and
+bounded scan_en crossings", and run r37 as "r37: the tile with the element
+live mask". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r35,
 the top's from r36), the routed top of r36 in ``sxt_top_final.png``,
