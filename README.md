@@ -24,9 +24,13 @@ enable tree and bounded scan_en crossings"): the top built from synthesis by
 its stamps found current, and every check run by `make signoff
 FLOW_CORES=12` of bbef51a, which found both levels current. The tile's
 build figures are r35's (`make build-tile` of 948802d from an empty build).
-The SRAMs have typical-only timing views, derated 10%, so every timing
-figure that touches them is an estimate. Release 1.0 is run r17; nothing
-since has been through a release run.
+Run r36's tile carries the 192 element live flags of the RTL before
+d3a1f66; the present RTL decodes the live mask from the stored query length
+instead, and its tile is run r37 ("r37: the tile with the element live
+mask"), which has not yet passed sign-off (Status). The SRAMs have
+typical-only timing views, derated 10%, so every timing figure that touches
+them is an estimate. Release 1.0 is run r17; nothing since has been through
+a release run.
 
 | Target (requirements) | Measured in r36 |
 |---|---|
@@ -40,13 +44,13 @@ since has been through a release run.
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
 | SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
-| Utilization 54% per tile | 54.3% routed, over the target (Status); die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
+| Utilization 54% per tile | 54.3% routed, over the target (Status); r37's first tile on the present RTL 53.995%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
 | Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.98%; top 1.61% |
 | Power at the workload | tile 81.8 mW; top 665.1 mW with the eight tiles |
-| About 222,000 cells, 26,000 a tile | tile 43,957 synthesized cells; top 16,575 |
+| About 222,000 cells, 26,000 a tile | tile 43,957 synthesized cells (r37, present RTL: 43,274); top 16,575 |
 | Sign-off (`signoff run`, every check, both levels) | tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (30 checks) |
 
 ## Use
@@ -106,20 +110,31 @@ time into `build/platform` without the withdrawn shape.
 
 ## Status
 
-Both levels pass sign-off in run r36: the tile (r35's, SIGNOFF PASS, 27
-checks, setup +5.9 ps and hold +4.0 ps) and the top (SIGNOFF PASS, 30
-checks, setup +13.6 ps at SS and hold +2.0 ps at FF). The `shift` mode
-times `scan_en` to every SE pin at both levels (review cases R50 and R51):
-at the top its net is a tree of groups, clusters and a trunk along the
-spine, and its paths across the clocks are bounded by the capturing clock's
-period. Every own check passes but the tile's floorplan check.
+Both levels pass sign-off in run r36, on the RTL before the live mask: the
+tile (r35's, SIGNOFF PASS, 27 checks, setup +5.9 ps and hold +4.0 ps) and
+the top (SIGNOFF PASS, 30 checks, setup +13.6 ps at SS and hold +2.0 ps at
+FF). The `shift` mode times `scan_en` to every SE pin at both levels
+(review cases R50 and R51). Every own check of r36 passes but the tile's
+floorplan check (utilization 54.3%).
+
+The present RTL replaces the 192 element live flags by a mask decoded from
+the stored query length (plan, Units and data flow), with the same function
+in every cycle. Its first routed tile (run r37) is at 53.995% utilization
+and passes the floorplan check, but fails sign-off: a clock tree hook had
+moved a leaf of a flag entry's gated clock onto the register tree (fixed in
+the hook), setup misses by 12.3 ps on the length register's paths to the
+extension units after the ECO round's last routing session, hold by
+0.035 ps on one scan path, and IR drop is 1.051% against 1.0%.
 
 Open:
 
-- The routed tile's utilization is 54.3% against the 54% target
-  (`signoff/pending`), since the 192 element live flags and their decode
-  add about 80 um2 of cells. The floorplan check fails on it; the die stays
-  at the locked 25,672 um2. A cheaper form of the flags needs a new tile.
+- The tile on the present RTL must be built again and pass sign-off, and
+  the top be built on it, in one `make signoff` (`signoff/pending` keeps the
+  floorplan row until then). The utilization margin of r37's first tile is
+  1.2 um2 of cells.
+- The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
+  last session then routes every net again, and the slack that it repaired
+  moves (by -24 ps of setup on r37's first tile).
 - The tile's port buffers stand far from their pins, since global placement
   moves them after `buffer_ports` (the run record "r32 and r33").
 - Message number FLW 986 is given by three scripts (the top's clock
