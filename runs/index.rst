@@ -384,17 +384,18 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - top cell area 3,220.0 um2 (3,050.0 in r24); die unchanged
    * - r37
      - d3a1f66 and 17b5bd5 (tile, ``make build-tile``), ``FLOW_CORES=12``;
-       a second tile from the clock tree on b2942b2, not finished
+       a second tile from the clock tree on b2942b2
      - tile
-     - routed; sign-off FAIL (equivalence, RTL, gate simulation, slack, IR);
-       the floorplan check passes
-     - tile -12.3
-     - tile -74.1 (12 endpoints)
-     - tile -0.035
+     - both routed; sign-off FAIL on the first (equivalence, RTL, gate
+       simulation, slack, IR) and on the second (slack, port skew, IR); the
+       floorplan check passes on both
+     - tile -12.3; second -7.0
+     - tile -74.1 (12 endpoints); second -35.2 (8)
+     - tile -0.035; second +4.7
      - 0
-     - tile: DRC 0, LVS pass; IR 1.051% over the 1.0% limit
-     - tile cell area 6,610.0 um2, 53.995% routed (at or under the 54%
-       target); die unchanged
+     - tile: DRC 0, LVS pass; IR 1.051% and 1.057% over the 1.0% limit
+     - tile cell area 6,610.0 and 6,604.3 um2, 53.995% and 53.973% routed
+       (at or under the 54% target); die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,

@@ -8,8 +8,8 @@ folder held r36's stages, so the platform copy was current and the tile was
 built from synthesis by ``make build-tile FLOW_CORES=12``, from 02:13 to
 05:14 on 2026-12-26, its ECO round run again on 17b5bd5 after the first one
 stopped (below). The tile's sign-off and own checks then ran on it. A second
-tile build from the clock tree, on b2942b2, was under way when the run's
-work was landed. The top was not built on either tile.
+tile was built from the clock tree on b2942b2. The top was not built on
+either tile.
 
 First tile
 ----------
@@ -97,21 +97,65 @@ Second tile
 
 The hook now moves a leaf of port registers only between nets of the
 register tree, and a leaf behind a clock gate only up its own gate's tree
-(881645d, b2942b2). In the second build's tree step, pass 1 hung the leaves
-of ``g_group[5]``'s flag entry 3 (+25.7 ps) and ``g_group[11]``'s flag entry
-1 (+72.2 ps) on their gates' outputs, and the second stays +60.8 ps from the
-mean, since the gate's output itself arrives 38.6 ps after the target. The
-port registers' spread after the moves is -31.0 to +57.0 ps in the flow's
-estimate. The build was in its later stages when the run's work was landed,
-and its figures belong to the next run.
+(881645d, b2942b2). ``make build-tile FLOW_CORES=12`` of b2942b2 built the
+tile again from its clock tree, from 05:38 to 07:28. In the tree step,
+pass 1 hung the leaves of ``g_group[5]``'s flag entry 3 (+25.7 ps) and
+``g_group[11]``'s flag entry 1 (+72.2 ps) on their gates' outputs; the
+second stayed +60.8 ps from the mean, since the gate's output itself arrives
+38.6 ps after the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - second tile
+   * - global route
+     - no overflow, 425,953 um, 582 buffers on 246 nets, 223 hold buffers,
+       setup -16.8 ps; 53.96% of the core
+   * - detailed route
+     - 0 violations, 49 min
+   * - ECO round
+     - entry -52.61 ps setup, -8.12 ps hold; after repair +10.84 ps,
+       +5.13 ps (10 buffers, 38 resized, 2 clones, 15 hold buffers); 822
+       nets routed again, clean on the first attempt
+
+The routed tile is at 53.973% of the core (6.9 um2 of cells below the
+target), and the floorplan check passes. ``signoff run signoff/sxt_tile.toml
+--record`` on it ended in SIGNOFF FAIL, 25 checks passed (equiv, rtl and
+gatesim among them, DRC 0, LVS, routing, power 81.3 mW), and its figures
+were not committed. It failed three:
+
+- slack: setup -7.0 ps at SS in the functional mode, on 8 endpoints from
+  ``u_config/query_length`` to the extension units' record words (the ECO
+  round's own timing gave +10.84 ps).
+- clocks: port skew 59.6 ps against 47.15 ps at SS, on the two registers
+  of ``g_group[11]``'s flag entry 1 that begin scan chains 6 and 7
+  (clock at 452 ps, mean of 197 port registers 392 ps).
+- ir: 1.057% on VSS (7.4 mV), at the same clock buffer as on the first
+  tile, ``clkbuf_1_0_0_clk_core_regs`` (79.758, 48.6 um), which drives 47
+  loads.
+
+Hold passes at +4.7 ps. The cell area is 6,604.3 um2, the wire 348,660 um.
 
 Open
 ----
 
-- The tile on the present commit has not passed sign-off. The second
-  build, then the top on it and one ``make signoff`` remain.
-- The setup misses after the ECO round's last routing session, which lays
-  out every net again, and the IR drop of 1.05% may come back on the second
-  tile. The length register feeds both the extension units and the mask
-  decode, and the units' paths from it are the tile's worst.
-- The utilization margin is small: 1.2 um2 of cells on the first tile.
+- The tile on the present commit has not passed sign-off. The second tile
+  needs its port skew, the length register's setup and its IR drop mended,
+  then the top on it and one ``make signoff`` remain.
+- The two chain-start registers behind ``g_group[11]``'s flag entry 1 gate
+  arrive late because the gate's output does; moving them needs the gate
+  itself earlier on the register tree, or chains that begin on ungated
+  registers.
+- On the first tile the length register launched from a leaf at 449 ps,
+  near the port registers' mean that the hook aims at, and the extension
+  units' gated clock captured at 365 ps. The length register now also
+  feeds the mask decode.
+- The tile's IR drop was 1.051% and 1.057% on the two tiles against 1.0%
+  (r35: 0.976%), worst at the same clock buffer.
+- The ECO round's routing can stop on DRT-1231 on pins it did not touch,
+  and its last session then lays out every net again, after which the
+  repaired slack moves (-24 ps of setup on the first tile). The second
+  tile's round routed clean on its first attempt.
+- The utilization margin is small: 1.2 um2 of cells on the first tile and
+  6.9 um2 on the second.

@@ -44,7 +44,7 @@ a release run.
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
 | SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
-| Utilization 54% per tile | 54.3% routed, over the target (Status); r37's first tile on the present RTL 53.995%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
+| Utilization 54% per tile | 54.3% routed, over the target (Status); r37's tiles on the present RTL 53.995% and 53.973%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
@@ -119,19 +119,23 @@ floorplan check (utilization 54.3%).
 
 The present RTL replaces the 192 element live flags by a mask decoded from
 the stored query length (plan, Units and data flow), with the same function
-in every cycle. Its first routed tile (run r37) is at 53.995% utilization
-and passes the floorplan check, but fails sign-off: a clock tree hook had
-moved a leaf of a flag entry's gated clock onto the register tree (fixed in
-the hook), setup misses by 12.3 ps on the length register's paths to the
-extension units after the ECO round's last routing session, hold by
-0.035 ps on one scan path, and IR drop is 1.051% against 1.0%.
+in every cycle. Two tiles were routed on it in run r37, and both pass the
+floorplan check (53.995% and 53.973% of the core). The first failed
+sign-off on a clock tree hook that had moved a leaf of a flag entry's gated
+clock onto the register tree (fixed in the hook), on slack and on IR drop
+(1.051%). The second, built from the clock tree with the fixed hook, passes
+equivalence and gate simulation but fails three checks: setup by 7.0 ps at
+SS on the length register's paths to the extension units, port skew by
+12.4 ps on two scan chain starts behind a flag entry's clock gate, and IR
+drop (1.057% against the tile's 1.0%).
 
 Open:
 
-- The tile on the present RTL must be built again and pass sign-off, and
-  the top be built on it, in one `make signoff` (`signoff/pending` keeps the
-  floorplan row until then). The utilization margin of r37's first tile is
-  1.2 um2 of cells.
+- The tile on the present RTL must pass sign-off, and the top be built on
+  it, in one `make signoff` (`signoff/pending` keeps the floorplan row until
+  then). Its setup on the length register's paths, the port skew of the
+  two gated chain starts and its IR drop need mending first. The utilization margin is
+  6.9 um2 of cells on r37's second tile.
 - The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
   last session then routes every net again, and the slack that it repaired
   moves (by -24 ps of setup on r37's first tile).
