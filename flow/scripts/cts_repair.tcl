@@ -717,9 +717,144 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   utl::info FLW 996 "pass $pass: $moved leaves of port registers hung on another tap."
   estimate_parasitics -placement
 }
-::report_port_spread "port registers after the moves"
+set port_mean [::report_port_spread "port registers after the moves"]
+
+# registers clocked early
+# Registers named in EARLY_CLOCK_REGISTERS (patterns of instance names) get
+# a leaf buffer of their own, fed from the tap that lands them
+# EARLY_CLOCK_LEAD ps ahead of the registers' mean arrival. In r37's second
+# tile this step's estimate put the query length register's leaf 7 ps behind
+# the mean, but sign-off read it 54 ps behind the port registers' mean at
+# the slow corner (446 ps against 392) once routed, while the extension
+# units' gated clocks that capture its paths came out at 362 ps, and its
+# paths through its fanout to the four units were the worst in setup.
+if { [info exists ::env(EARLY_CLOCK_REGISTERS)] && [string trim $::env(EARLY_CLOCK_REGISTERS)] ne "" } {
+  set early {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+      if { [string match $pattern $name] } {
+        lappend early [$inst findITerm CLK]
+        break
+      }
+    }
+  }
+  if { ![llength $early] } {
+    utl::error FLW 905 "EARLY_CLOCK_REGISTERS matches no register: $::env(EARLY_CLOCK_REGISTERS)"
+  }
+  set register_latency [::register_latency]
+  set taps [::register_taps $root]
+  set sum_x 0
+  set sum_y 0
+  set before 0.0
+  foreach iterm $early {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    set before [expr {$before + [::pin_arrival $iterm]}]
+  }
+  set count [llength $early]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set early_target [expr {$register_latency - $::env(EARLY_CLOCK_LEAD)}]
+  lassign [::nearest_tap $taps [expr {$early_target - $stage}] $x $y 1.0] tap arrival tap_x tap_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_early_0]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  set net [odb::dbNet_create $block clknet_early_0]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $early {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after 0.0
+  foreach iterm $early {
+    set after [expr {$after + [::pin_arrival $iterm]}]
+  }
+  utl::info FLW 905 [format "%d registers clocked early on %s: %.1f ps before, %.1f ps now, against %.1f ps" \
+    $count [$tap getName] [expr {$before / $count}] [expr {$after / $count}] $early_target]
+}
 
 source $::env(FLOW_SCRIPTS)/cts_scan_order.tcl
+
+# clock drivers off the rails' dead ends
+# The M2 rails reach the M5 straps through vias only where a strap crosses a
+# row. Between a row's end at a macro's halo or the core's edge and the first
+# strap, a rail is fed from one side only, up to 5 um away. r37's second tile
+# had its level-one clock buffer and an SRAM tap buffer, both BUFx12, side by
+# side in such an end beside unit 1's bank, and sign-off's static drop on VSS
+# read 7.4 mV there (1.057%, against 0.23 mV on average). Each clock driver
+# whose centre lies in a dead end moves to the row's side of that first strap.
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if { ![llength $straps] } {
+  utl::error FLW 908 "no M5 straps found for the clock drivers' supply check"
+}
+set clock_moved 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  if { [[$inst getMaster] isBlock] || [string match clkload* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set old_x [$box xMin]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { $centre_y < [$row_box yMin] || $centre_y >= [$row_box yMax] ||
+         $centre_x < [$row_box xMin] || $centre_x >= [$row_box xMax] } {
+      continue
+    }
+    set first ""
+    set last ""
+    foreach strap $straps {
+      lassign $strap strap_x strap_low strap_high
+      if { $strap_x <= [$row_box xMin] || $strap_x >= [$row_box xMax] ||
+           $strap_low > [$row_box yMin] || $strap_high < [$row_box yMax] } {
+        continue
+      }
+      set first [expr {$first eq "" ? $strap_x : min($first, $strap_x)}]
+      set last [expr {$last eq "" ? $strap_x : max($last, $strap_x)}]
+    }
+    if { $first eq "" } {
+      break
+    }
+    set step [expr {$micron / 5}]
+    if { $centre_x < $first } {
+      $inst setLocation [expr {$first + $step}] [$box yMin]
+    } elseif { $centre_x > $last } {
+      $inst setLocation [expr {$last - $step - [$box getDX]}] [$box yMin]
+    } else {
+      break
+    }
+    utl::info FLW 908 [format "%s moved off a rail's dead end, from x %.3f to %.3f um" [$inst getName] \
+      [expr {$old_x / double($micron)}] [expr {[[$inst getBBox] xMin] / double($micron)}]]
+    incr clock_moved
+    break
+  }
+}
+utl::info FLW 908 "$clock_moved clock drivers moved off the rails' dead ends."
+detailed_placement
 
 # repair against the tree
 # The port budgets follow the registers' arrival, which the gates and SRAMs

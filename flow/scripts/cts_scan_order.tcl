@@ -87,6 +87,70 @@ proc ::scan_order_sweep { net } {
   }
 }
 
+# whether a clock net lies behind a clock gate, up the buffers that drive it
+proc ::scan_order_gated { net } {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# the register that a chain should begin on: its own first register where
+# that is ungated and within the limit of the mean, else the chain's nearest
+# ungated register by arrival and distance (2 ps a micron), or none
+proc ::scan_order_head { flops mean limit } {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set first_clock [$first findITerm CLK]
+  if { ![::scan_order_gated [$first_clock getNet]] && abs([::pin_arrival $first_clock] - $mean) < $limit } {
+    return $first
+  }
+  lassign [$first getLocation] first_x first_y
+  set best ""
+  set best_cost 0
+  foreach flop [lrange $flops 1 end-1] {
+    lassign [$flop getLocation] x y
+    set distance [expr {(abs($x - $first_x) + abs($y - $first_y)) / $micron}]
+    if { $distance > 30 } {
+      continue
+    }
+    set clock [$flop findITerm CLK]
+    if { [::scan_order_gated [$clock getNet]] } {
+      continue
+    }
+    set error [expr {abs([::pin_arrival $clock] - $mean)}]
+    if { $error >= $limit / 2.0 } {
+      continue
+    }
+    set cost [expr {$error + 2.0 * $distance}]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $flop
+      set best_cost $cost
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 906 "no ungated register near [$first getName] lies within [expr {$limit / 2.0}] ps of the port mean; its chain keeps it"
+  }
+  return $best
+}
+
 set block [ord::get_db_block]
 set hardened [llength [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sxt_tile" ? $inst : [continue]}
@@ -105,6 +169,34 @@ while { [$block findBTerm "scan_in\[$index\]"] ne "NULL" } {
   }
   set first [lindex $flops 0]
   set last [lindex $flops end]
+
+  # A chain's first register begins a port path from scan_in, so sign-off
+  # holds its clock, like every port register's, within 5% of the period of
+  # the port registers' mean arrival. The stitcher chose it by place alone:
+  # in r37's second tile chains 6 and 7 began on two registers behind a clock
+  # gate, 60 ps behind the mean at the slow corner, which no tap of the gate's
+  # own tree could mend. Such a first register gives way to the chain's
+  # ungated register, within 30 um of it, whose arrival lies nearest the mean.
+  if { [info exists port_mean] } {
+    set head [::scan_order_head $flops $port_mean $port_limit]
+    if { $head ne "" && $head ne $first } {
+      set port_net [[$first findITerm SI] getNet]
+      set head_input [$head findITerm SI]
+      set head_net [$head_input getNet]
+      $head_input disconnect
+      ::scan_order_sweep $head_net
+      $head_input connect $port_net
+      utl::info FLW 906 [format "scan chain %d begins on %s (%+.1f ps from the port mean) in place of %s (%+.1f ps)" \
+        $index [$head getName] [expr {[::pin_arrival [$head findITerm CLK]] - $port_mean}] \
+        [$first getName] [expr {[::pin_arrival [$first findITerm CLK]] - $port_mean}]]
+      set first $head
+    }
+    set tail_arrival [::pin_arrival [$last findITerm CLK]]
+    if { [::scan_order_gated [[$last findITerm CLK] getNet]] || abs($tail_arrival - $port_mean) >= $port_limit } {
+      utl::warn FLW 907 [format "scan chain %d ends on %s, %+.1f ps from the port mean%s" $index [$last getName] \
+        [expr {$tail_arrival - $port_mean}] [expr {[::scan_order_gated [[$last findITerm CLK] getNet]] ? ", behind a clock gate" : ""}]]
+    }
+  }
   set leaves {}
   set position 0
   foreach flop $flops {

@@ -28,3 +28,11 @@ export SKIP_REPORT_METRICS = 1
 # this on average are hung on another tap (cts_repair.tcl); a third of
 # sign-off's 47 ps bound
 export PORT_LEAF_ERROR = 15
+
+# registers clocked EARLY_CLOCK_LEAD ps ahead of the registers' mean arrival
+# on a leaf of their own (cts_repair.tcl): the query length register fans out
+# to the four extension units and the element mask, and once routed its leaf
+# lay 54 ps behind the port registers' mean in r37's second tile, on
+# sign-off's worst setup path (-7.0 ps)
+export EARLY_CLOCK_REGISTERS = u_config/query_length*
+export EARLY_CLOCK_LEAD = 40
