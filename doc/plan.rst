@@ -302,18 +302,38 @@ end's bypass at the functional period.
 Clock trees
 ~~~~~~~~~~~
 
-The tile's tree is built by the flow's tree builder, which gives the 128
-clock gates a tree of their own and the ungated registers another, and
-balances the two. The SRAM clock pins are taken off the clock net before the
-tree is built, because the builder would otherwise balance them as macros on
-a third tree. After the tree each SRAM clock pin gets a buffer of its own,
-a copy of the nearest leaf buffer of the register tree on that buffer's
-input net, placed beside the pin. An SRAM clock pin loads 25 fF, as much as
-fifty flip-flops, and hung directly on a leaf it delayed that leaf's
-registers by up to 170 ps. The SDC is then read again with the tree built,
-so that the port budgets count from the registers' mean arrival, and setup
-and hold are repaired together at the slow and fast corners with 10 ps of
-hold margin. The HB delay cells, which the platform bars, are freed for that
+The tile's tree is built by the flow's tree builder from the ungated
+registers and the 128 clock gates; the SRAM clock pins are taken off the
+clock net before the tree is built, because the builder would otherwise
+balance them as macros on a tree of their own. The hook after the tree
+(``flow/scripts/cts_repair.tcl``) then reshapes it:
+
+- Each leaf buffer moves onto its registers, a register more than 25 um
+  from its leaf's median gets a copy of the leaf of its own, and a register
+  that the builder hung on a branch net gets a leaf buffer of its own.
+- Each clock gate gets a BUFx8 fed from the register tree's tap whose
+  arrival lands the gate's registers on the registers' mean; gates whose
+  registers still miss the mean by half a stage move once more.
+- Each SRAM clock pin gets a BUFx8 of its own beside the pin, fed by one
+  BUFx12 for each unit's stack from the tap that clocks the stack about
+  80 ps ahead of the registers, so that the SRAM inputs' 50 ps of hold is
+  met by the clock. An SRAM clock pin loads 25 fF, as much as fifty
+  flip-flops, and hung directly on a leaf it delayed that leaf's registers
+  by up to 170 ps.
+- Leaves of port registers move to the taps that bring them to the port
+  registers' mean arrival, within which sign-off holds each of them to 5%
+  of the period. Each scan chain begins on an ungated register near that
+  mean, since the first register of a chain is a port register of its
+  ``scan_in``.
+- The query length register, whose fanout reaches the four extension units
+  and the element mask, is clocked on a leaf of its own 40 ps ahead of the
+  registers' mean.
+- No clock driver stands between a row's end and the row's first M5 strap,
+  where the supply rails are fed from one side only.
+
+The SDC is then read again with the tree built, so that the port budgets
+count from the registers' mean arrival, and setup and hold are repaired
+together at the slow and fast corners with 10 ps of hold margin. The HB delay cells, which the platform bars, are freed for that
 repair, because the SRAM inputs need 50 ps of hold at every corner.
 
 At the top, each clock has a tree of the project's own along the spine. It
