@@ -396,6 +396,18 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - tile: DRC 0, LVS pass; IR 1.051% and 1.057% over the 1.0% limit
      - tile cell area 6,610.0 and 6,604.3 um2, 53.995% and 53.973% routed
        (at or under the 54% target); die unchanged
+   * - r38
+     - cbb08d0 (tile from the clock tree, ``make build-tile``),
+       ``FLOW_CORES=12``
+     - tile
+     - routed; sign-off PASS; the floorplan check passes
+     - tile +9.5
+     - 0
+     - tile +3.15
+     - 0
+     - tile: DRC 0, LVS pass; IR 0.909%; port skew 36.5 ps
+     - tile cell area 6,609.5 um2, 53.993% routed (under the 54% target);
+       die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -422,12 +434,13 @@ every tile pin tunable", runs r32 and r33 as "r32 and r33: the top
 from placement, and block-input buffers in the ECO round", run r35 as
 "r35: make signoff from an empty build with the element live flags and the
 timed scan mode", run r36 as "r36: the top with a scan enable tree and
-bounded scan_en crossings", and run r37 as "r37: the tile with the element
-live mask". Run r21 was a start of ``make
+bounded scan_en crossings", run r37 as "r37: the tile with the element
+live mask", and run r38 as "r38: the tile's tree fixes for the length
+register, the chain heads and the rail ends". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
-Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r35,
+Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r38,
 the top's from r36), the routed top of r36 in ``sxt_top_final.png``,
-the routed tile's picture of r35 in ``sxt_tile_final.png``, the placed top
+the routed tile's picture of r38 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r36's routed top in
 ``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed
 top (the ends of tiles 3 and 4, with the spine and the broadcast stage

@@ -1,16 +1,16 @@
 name,figure,value
-sxt_tile,cell_area_um2,6683.72
+sxt_tile,cell_area_um2,6609.52
 sxt_tile,core_area_um2,24984.3
 sxt_tile,die_area_um2,25672
 sxt_tile,excepted_endpoints,0
 sxt_tile,exceptions,1
-sxt_tile,hold_slack_ns,0.003953
+sxt_tile,hold_slack_ns,0.00315
 sxt_tile,period_ns,0.943
-sxt_tile,power_mw,81.7713
-sxt_tile,setup_slack_ns,0.005928
-sxt_tile,synth_cells,43957
-sxt_tile,timed_endpoints,40369
-sxt_tile,wire_length_um,359148
+sxt_tile,power_mw,81.3418
+sxt_tile,setup_slack_ns,0.009459
+sxt_tile,synth_cells,43274
+sxt_tile,timed_endpoints,39409
+sxt_tile,wire_length_um,348507
 sxt_top,bench_residues_per_kcycle,1000
 sxt_top,cell_area_um2,3220.04
 sxt_top,core_area_um2,239822
