@@ -26,8 +26,9 @@ FLOW_CORES=12` of bbef51a, which found both levels current. The tile's
 build figures are r35's (`make build-tile` of 948802d from an empty build).
 Run r36's tile carries the 192 element live flags of the RTL before
 d3a1f66; the present RTL decodes the live mask from the stored query length
-instead, and its tile is run r37 ("r37: the tile with the element live
-mask"), which has not yet passed sign-off (Status). The SRAMs have
+instead, and its tile is run r38 ("r38: the tile's tree fixes for the
+length register, the chain heads and the rail ends"), which passes
+sign-off alone; the top has not yet been judged on it (Status). The SRAMs have
 typical-only timing views, derated 10%, so every timing figure that touches
 them is an estimate. Release 1.0 is run r17; nothing since has been through
 a release run.
@@ -44,7 +45,7 @@ a release run.
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
 | SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
-| Utilization 54% per tile | 54.3% routed, over the target (Status); r37's tiles on the present RTL 53.995% and 53.973%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
+| Utilization 54% per tile | 54.3% routed, over the target (Status); r38's tile on the present RTL 53.993%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
@@ -119,23 +120,20 @@ floorplan check (utilization 54.3%).
 
 The present RTL replaces the 192 element live flags by a mask decoded from
 the stored query length (plan, Units and data flow), with the same function
-in every cycle. Two tiles were routed on it in run r37, and both pass the
-floorplan check (53.995% and 53.973% of the core). The first failed
-sign-off on a clock tree hook that had moved a leaf of a flag entry's gated
-clock onto the register tree (fixed in the hook), on slack and on IR drop
-(1.051%). The second, built from the clock tree with the fixed hook, passes
-equivalence and gate simulation but fails three checks: setup by 7.0 ps at
-SS on the length register's paths to the extension units, port skew by
-12.4 ps on two scan chain starts behind a flag entry's clock gate, and IR
-drop (1.057% against the tile's 1.0%).
+in every cycle. Its tile of run r38, built from the clock tree with the
+tree hook of cbb08d0, passes sign-off alone (SIGNOFF PASS, 28 checks,
+setup +9.5 ps at SS, hold +3.15 ps at FF, port skew 36.5 ps, IR 0.909%) and
+the floorplan check (53.993% of the core), and its scan, reset and clock
+tree checks pass. The hook now clocks the query length register on an
+early leaf of its own, begins each scan chain on an ungated register near
+the port registers' mean, and keeps clock drivers off the rails' ends
+(plan, Clock trees).
 
 Open:
 
-- The tile on the present RTL must pass sign-off, and the top be built on
-  it, in one `make signoff` (`signoff/pending` keeps the floorplan row until
-  then). Its setup on the length register's paths, the port skew of the
-  two gated chain starts and its IR drop need mending first. The utilization margin is
-  6.9 um2 of cells on r37's second tile.
+- The top on r38's tile and one `make signoff` of both levels remain
+  (`signoff/pending` keeps the floorplan row until then). The tile's
+  utilization leaves 1.4 um2 of cells under the target.
 - The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
   last session then routes every net again, and the slack that it repaired
   moves (by -24 ps of setup on r37's first tile).
