@@ -22,11 +22,8 @@ export ECO_BLOCK_INPUT_HOLD_MARGIN = 25
 # (the views give 100 ps), is driven by a buffer at the pin (eco_repair.tcl)
 export ECO_BLOCK_INPUT_SLEW = 85
 export ECO_BLOCK_INPUT_BUFFER = BUFx4_ASAP7_75t_L
-# setup left at such a pin after its cells (eco_repair.tcl). At 10 ps, r38's
-# round stopped after one delay cell ahead of tile 0's scan_in[0], whose
-# view asks 174 ps of hold at FF (r35's tile: 151 ps), and sign-off read
-# that pin at -0.1 ps of hold with 40.7 ps of setup left at SS
-export ECO_BLOCK_INPUT_SETUP_MARGIN = 5
+# setup left at such a pin after its cells (eco_repair.tcl)
+export ECO_BLOCK_INPUT_SETUP_MARGIN = 10
 
 # r28's round left the broadcast into tile 7 at +12.6 ps on its estimate, and
 # sign-off read -9.0 ps on the rerouted wires, so setup keeps 25 ps here
