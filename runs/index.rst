@@ -397,15 +397,19 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
      - tile cell area 6,610.0 and 6,604.3 um2, 53.995% and 53.973% routed
        (at or under the 54% target); die unchanged
    * - r38
-     - cbb08d0 (tile from the clock tree, ``make build-tile``),
+     - cbb08d0 (tile from the clock tree, ``make build-tile``), 20a3e5e
+       (top from placement), f74f162 (top's ECO round again),
        ``FLOW_CORES=12``
-     - tile
-     - routed; sign-off PASS; the floorplan check passes
-     - tile +9.5
+     - tile, top
+     - both routed; tile sign-off PASS and floorplan check pass; ``make
+       signoff`` stopped on flat hold at FF into tile 0's ``scan_in[0]``
+     - tile +9.5; top +0.1 (first round); flat +9.5
      - 0
-     - tile +3.15
+     - tile +3.15; top -0.1 (first round); flat -0.2 (first round), -1.3
+       (second)
      - 0
-     - tile: DRC 0, LVS pass; IR 0.909%; port skew 36.5 ps
+     - tile: DRC 0, LVS pass; IR 0.909%; port skew 36.5 ps; top: not
+       finished
      - tile cell area 6,609.5 um2, 53.993% routed (under the 54% target);
        die unchanged
 

@@ -129,11 +129,27 @@ early leaf of its own, begins each scan chain on an ungated register near
 the port registers' mean, and keeps clock drivers off the rails' ends
 (plan, Clock trees).
 
+The top built on that tile in r38 missed hold by 0.1 ps at FF at tile 0's
+`scan_in[0]` in sign-off's timing, and by 0.2 ps in the flat FF checks of
+`make signoff`, which was stopped there; every other own check passed. The
+tile's new chain 0 head asks 174 ps of hold at that pin (r35's tile: 151
+ps), and the top's ECO round stops one delay cell short there on its setup
+margin. A second round with a smaller margin mended that pin's hold in the
+flow's timing but missed setup at two other tile inputs (-7.7 and -4.3 ps)
+and still missed flat hold by 1.3 ps, so the margin is back at 10 ps
+(run record "r38: the tile's tree fixes for the length register, the chain
+heads and the rail ends"). The build folder of r38 holds that second
+round.
+
 Open:
 
-- The top on r38's tile and one `make signoff` of both levels remain
-  (`signoff/pending` keeps the floorplan row until then). The tile's
-  utilization leaves 1.4 um2 of cells under the target.
+- Tile 0's `scan_in[0]` hold wants mending at its source in the tile (the
+  tree hook replaced chain 0's first register though it lay within
+  sign-off's port skew bound), then the top and one `make signoff` of both
+  levels remain (`signoff/pending` keeps the floorplan row until then). The
+  tile's utilization leaves 1.4 um2 of cells under the target.
+- The top's setup at SS was +0.1 ps in r38's first top, on the broadcast
+  into tile 7, where its ECO round had left +25.08 ps in its own estimate.
 - The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
   last session then routes every net again, and the slack that it repaired
   moves (by -24 ps of setup on r37's first tile).
