@@ -989,6 +989,15 @@ Timing budgets
 The profile and window budgets rest on the SRAMs' typical-only abstract
 views, so they are estimates until sign-off times the routed tile.
 
+A tile's scan inputs leave the top 10% of the period between the top's 30%
+outside and the tile's 60%, and a delay cell at the top takes about 40 ps
+of that at SS, so the tile takes a scan input's hold delay on itself: its
+path from the pin to the chain's first register has the tile's 377 ps for
+setup. The tile's ECO round puts delay cells ahead of that register until
+the input asks the top at most 163 ps of hold at FF, the SDC's 8 ps of hold
+uncertainty included, or about 155 ps in the view (``ECO_INPUT_HOLD_PORTS``
+and ``ECO_INPUT_HOLD_LIMIT`` in ``flow/sxt_tile/finish.mk``).
+
 Estimates
 ---------
 

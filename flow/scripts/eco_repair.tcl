@@ -130,6 +130,75 @@ foreach pin $hold_pins {
   incr hold_count
 }
 
+# inputs whose hold the level takes on itself (ECO_INPUT_HOLD_PORTS)
+# Such an input asks the outside for at most ECO_INPUT_HOLD_LIMIT ps of hold
+# at FF: the input's arrival less its hold slack, the figure that the view
+# gives the pin, here with the SDC's hold uncertainty in it. A tile's scan
+# inputs leave the top a window of 10% of the period between the top's 30%
+# outside and the tile's 60%, and a delay cell at the top takes about 40 ps
+# of it at SS. Inside the tile a scan input runs to its chain's first
+# register with the tile's 377 ps for setup. Each port's worst hold endpoint
+# and its arrival are read before the first cell goes in (see above), and
+# the endpoint gets delay cells one at a time, each judged on the slack that
+# the one before left.
+if { [info exists ::env(ECO_INPUT_HOLD_PORTS)] && $::env(ECO_INPUT_HOLD_PORTS) ne "" } {
+  if { ![info exists ::env(ECO_INPUT_HOLD_LIMIT)] || ![string is double -strict $::env(ECO_INPUT_HOLD_LIMIT)] } {
+    utl::error FLW 909 "ECO_INPUT_HOLD_PORTS is set without a limit in ECO_INPUT_HOLD_LIMIT"
+  }
+  set input_limit $::env(ECO_INPUT_HOLD_LIMIT)
+  set input_ports [get_ports $::env(ECO_INPUT_HOLD_PORTS)]
+  if { [llength $input_ports] == 0 } {
+    utl::error FLW 909 "ECO_INPUT_HOLD_PORTS matches no port: $::env(ECO_INPUT_HOLD_PORTS)"
+  }
+  set input_ends {}
+  foreach port $input_ports {
+    set paths [find_timing_paths -path_delay min -from $port -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      utl::error FLW 909 "no hold path from [get_full_name $port]"
+    }
+    set path [lindex $paths 0]
+    set arrival [get_property [lindex [get_property $path points] 0] arrival]
+    if { ![string is double -strict $arrival] } {
+      utl::error FLW 909 "no arrival at [get_full_name $port]"
+    }
+    lappend input_ends [list [get_full_name $port] [get_full_name [get_property $path endpoint]] $arrival]
+  }
+  set input_cells 0
+  foreach end $input_ends {
+    lassign $end port_name end_name arrival
+    set pin [get_pins $end_name]
+    set before [expr {$arrival - [get_property $pin slack_min]}]
+    set cells 0
+    while { $cells < 4 } {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if { ![string is double -strict $hold] || ![string is double -strict $setup] } {
+        utl::error FLW 909 "no hold or setup slack at $end_name from $port_name"
+      }
+      if { $arrival - $hold <= $input_limit } {
+        break
+      }
+      if { $setup < $::env(SETUP_SLACK_MARGIN) + 50 } {
+        utl::warn FLW 910 [format "%s: %.1f ps of setup at %s takes no further delay cell, it asks %.1f ps of hold" \
+          $port_name $setup $end_name [expr {$arrival - $hold}]]
+        break
+      }
+      set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+                  -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count]
+      if { $cell eq "" || $cell eq "NULL" } {
+        utl::error FLW 909 "insert_buffer gave no cell ahead of $end_name"
+      }
+      [sta::sta_to_db_inst $cell] setLocation {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      incr hold_count
+      incr cells
+      incr input_cells
+    }
+    utl::info FLW 910 [format "%s asks %.1f ps of hold at %s, %.1f ps after %d delay cells (limit %.1f ps)" \
+      $port_name $before $end_name [expr {$arrival - [get_property $pin slack_min]}] $cells $input_limit]
+  }
+  utl::info FLW 909 "ECO: $input_cells delay cells at the inputs of ECO_INPUT_HOLD_PORTS"
+}
+
 # inputs of a hardened block keep ECO_BLOCK_INPUT_HOLD_MARGIN of hold,
 # since the block's view gives one hold value a pin without the derate
 # inside the block. On r24's top, flat timing read scan_in[2] into tile 0 at
