@@ -991,12 +991,15 @@ views, so they are estimates until sign-off times the routed tile.
 
 A tile's scan inputs leave the top 10% of the period between the top's 30%
 outside and the tile's 60%, and a delay cell at the top takes about 40 ps
-of that at SS, so the tile takes a scan input's hold delay on itself: its
-path from the pin to the chain's first register has the tile's 377 ps for
-setup. The tile's ECO round puts delay cells ahead of that register until
-the input asks the top at most 163 ps of hold at FF, the SDC's 8 ps of hold
-uncertainty included, or about 155 ps in the view (``ECO_INPUT_HOLD_PORTS``
-and ``ECO_INPUT_HOLD_LIMIT`` in ``flow/sxt_tile/finish.mk``).
+of that at SS. The tile's ECO round therefore puts delay cells ahead of a
+scan input's first register, while that register's setup at SS keeps the
+round's margin and 50 ps, until the input asks the top for at most 163 ps of
+hold at FF in the round's own timing (``ECO_INPUT_HOLD_PORTS`` and
+``ECO_INPUT_HOLD_LIMIT`` in ``flow/sxt_tile/finish.mk``). The round's timing
+counts the SDC's hold uncertainty and driving cell, which the view leaves
+out. The scan inputs' setup inside the tile is mostly taken by the hold
+delay that the tile's own repair puts there, so the limit is not met at
+every input.
 
 Estimates
 ---------

@@ -132,15 +132,14 @@ foreach pin $hold_pins {
 
 # inputs whose hold the level takes on itself (ECO_INPUT_HOLD_PORTS)
 # Such an input asks the outside for at most ECO_INPUT_HOLD_LIMIT ps of hold
-# at FF: the input's arrival less its hold slack, the figure that the view
-# gives the pin, here with the SDC's hold uncertainty in it. A tile's scan
-# inputs leave the top a window of 10% of the period between the top's 30%
-# outside and the tile's 60%, and a delay cell at the top takes about 40 ps
-# of it at SS. Inside the tile a scan input runs to its chain's first
-# register with the tile's 377 ps for setup. Each port's worst hold endpoint
-# and its arrival are read before the first cell goes in (see above), and
-# the endpoint gets delay cells one at a time, each judged on the slack that
-# the one before left.
+# at FF: the input's arrival less its hold slack in this session, with the
+# SDC's hold uncertainty and driving cell, which the view leaves out. A
+# tile's scan inputs leave the top a window of 10% of the period between the
+# top's 30% outside and the tile's 60%, and a delay cell at the top takes
+# about 40 ps of it at SS. Each port's worst hold endpoint and its arrival
+# are read before the first cell goes in (see above), and the endpoint gets
+# delay cells one at a time, each judged on the slack that the one before
+# left, while its setup can carry one as at the hold endpoints above.
 if { [info exists ::env(ECO_INPUT_HOLD_PORTS)] && $::env(ECO_INPUT_HOLD_PORTS) ne "" } {
   if { ![info exists ::env(ECO_INPUT_HOLD_LIMIT)] || ![string is double -strict $::env(ECO_INPUT_HOLD_LIMIT)] } {
     utl::error FLW 909 "ECO_INPUT_HOLD_PORTS is set without a limit in ECO_INPUT_HOLD_LIMIT"
@@ -167,7 +166,7 @@ if { [info exists ::env(ECO_INPUT_HOLD_PORTS)] && $::env(ECO_INPUT_HOLD_PORTS) n
   foreach end $input_ends {
     lassign $end port_name end_name arrival
     set pin [get_pins $end_name]
-    set before [expr {$arrival - [get_property $pin slack_min]}]
+    set asked [expr {$arrival - [get_property $pin slack_min]}]
     set cells 0
     while { $cells < 4 } {
       set hold [get_property $pin slack_min]
@@ -194,7 +193,7 @@ if { [info exists ::env(ECO_INPUT_HOLD_PORTS)] && $::env(ECO_INPUT_HOLD_PORTS) n
       incr input_cells
     }
     utl::info FLW 910 [format "%s asks %.1f ps of hold at %s, %.1f ps after %d delay cells (limit %.1f ps)" \
-      $port_name $before $end_name [expr {$arrival - [get_property $pin slack_min]}] $cells $input_limit]
+      $port_name $asked $end_name [expr {$arrival - [get_property $pin slack_min]}] $cells $input_limit]
   }
   utl::info FLW 909 "ECO: $input_cells delay cells at the inputs of ECO_INPUT_HOLD_PORTS"
 }
