@@ -412,6 +412,20 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
        finished
      - tile cell area 6,609.5 um2, 53.993% routed (under the 54% target);
        die unchanged
+   * - r39
+     - 3cfe1d2 and ad526cc (tile from an empty build, ``make build-tile``),
+       ``FLOW_CORES=12``
+     - tile
+     - routed; tile sign-off PASS, 29 checks; floorplan, scan, reset and clock
+       tree checks pass; the top not built
+     - tile +8.6
+     - 0
+     - tile +3.66
+     - 0
+     - tile: DRC 0; IR 0.909%; scan inputs' hold in the fast view
+       129.3 to 163.1 ps (``scan_in[0]`` 161.3, r38: 174.3)
+     - tile cell area 6,609.9 um2, 53.995% routed (under the 54% target);
+       die unchanged
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -439,12 +453,13 @@ from placement, and block-input buffers in the ECO round", run r35 as
 "r35: make signoff from an empty build with the element live flags and the
 timed scan mode", run r36 as "r36: the top with a scan enable tree and
 bounded scan_en crossings", run r37 as "r37: the tile with the element
-live mask", and run r38 as "r38: the tile's tree fixes for the length
-register, the chain heads and the rail ends". Run r21 was a start of ``make
+live mask", run r38 as "r38: the tile's tree fixes for the length
+register, the chain heads and the rail ends", and run r39 as "r39: the
+tile's scan inputs take their own hold delay, from an empty build". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r38,
 the top's from r36), the routed top of r36 in ``sxt_top_final.png``,
-the routed tile's picture of r38 in ``sxt_tile_final.png``, the placed top
+the routed tile's picture of r39 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r36's routed top in
 ``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed
 top (the ends of tiles 3 and 4, with the spine and the broadcast stage
