@@ -26,9 +26,9 @@ FLOW_CORES=12` of bbef51a, which found both levels current. The tile's
 build figures are r35's (`make build-tile` of 948802d from an empty build).
 Run r36's tile carries the 192 element live flags of the RTL before
 d3a1f66; the present RTL decodes the live mask from the stored query length
-instead, and its tile is run r38 ("r38: the tile's tree fixes for the
-length register, the chain heads and the rail ends"), which passes
-sign-off alone; the top has not yet been judged on it (Status). The SRAMs have
+instead, and its tile is run r39 ("r39: the tile's scan inputs take their
+own hold delay, from an empty build"), which passes sign-off alone; the top
+has not yet been judged on it (Status). The SRAMs have
 typical-only timing views, derated 10%, so every timing figure that touches
 them is an estimate. Release 1.0 is run r17; nothing since has been through
 a release run.
@@ -45,7 +45,7 @@ a release run.
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
 | SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
-| Utilization 54% per tile | 54.3% routed, over the target (Status); r38's tile on the present RTL 53.993%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
+| Utilization 54% per tile | 54.3% routed, over the target (Status); r39's tile on the present RTL 53.995%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
 | Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
@@ -120,39 +120,49 @@ floorplan check (utilization 54.3%).
 
 The present RTL replaces the 192 element live flags by a mask decoded from
 the stored query length (plan, Units and data flow), with the same function
-in every cycle. Its tile of run r38, built from the clock tree with the
-tree hook of cbb08d0, passes sign-off alone (SIGNOFF PASS, 28 checks,
-setup +9.5 ps at SS, hold +3.15 ps at FF, port skew 36.5 ps, IR 0.909%) and
-the floorplan check (53.993% of the core), and its scan, reset and clock
-tree checks pass. The hook now clocks the query length register on an
+in every cycle. Its tile of run r39 ("r39: the tile's scan inputs take their
+own hold delay, from an empty build"), built by `make build-tile
+FLOW_CORES=12` from an empty build, passes sign-off alone (SIGNOFF PASS, 29 checks,
+setup +8.6 ps at SS, hold +3.66 ps at FF, port skew 36.5 ps, IR 0.909%)
+and the floorplan check (53.995% of the core), and its scan, reset and clock
+tree checks pass. The tree hook clocks the query length register on an
 early leaf of its own, begins each scan chain on an ungated register near
 the port registers' mean, and keeps clock drivers off the rails' ends
-(plan, Clock trees).
+(plan, Clock trees). The tile's ECO round puts delay cells ahead of a scan
+input's first register while its setup allows, so that tile 0's
+`scan_in[0]` asks the top for 161.3 ps of hold at FF in the fast view, in
+place of r38's 174.3 ps (plan, Timing budgets).
 
-The top built on that tile in r38 missed hold by 0.1 ps at FF at tile 0's
-`scan_in[0]` in sign-off's timing, and by 0.2 ps in the flat FF checks of
-`make signoff`, which was stopped there; every other own check passed. The
-tile's new chain 0 head asks 174 ps of hold at that pin (r35's tile: 151
-ps), and the top's ECO round stops one delay cell short there on its setup
-margin. A second round with a smaller margin mended that pin's hold in the
-flow's timing but missed setup at two other tile inputs (-7.7 and -4.3 ps)
-and still missed flat hold by 1.3 ps, so the margin is back at 10 ps
-(run record "r38: the tile's tree fixes for the length register, the chain
-heads and the rail ends"). The build folder of r38 holds that second
-round.
+The top has not been built on r39's tile. In r38, on a tile whose view asked
+174.3 ps there, the top missed hold by 0.1 ps at FF at tile 0's
+`scan_in[0]` in sign-off's timing and by 0.2 ps in the flat FF checks, and
+its cell area (3,415.4 um2) lay over 2% above the recorded 3,220.0 um2, so
+`make signoff` of 14c040b fails on those three items (run record r38).
 
 Open:
 
-- Tile 0's `scan_in[0]` hold wants mending at its source in the tile (the
-  tree hook replaced chain 0's first register though it lay within
-  sign-off's port skew bound), then the top and one `make signoff` of both
-  levels remain (`signoff/pending` keeps the floorplan row until then). The
-  tile's utilization leaves 1.4 um2 of cells under the target.
+- The top on r39's tile, and one `make signoff` of both levels: its top
+  timing at tile 0's `scan_in[0]` and the top's figures, which then go into
+  `runs/signoff.csv` by `signoff run --record` (its cell area moved from
+  3,220.0 to 3,415.4 um2 in r38). `signoff/pending` keeps the floorplan row
+  until then. The tile's utilization leaves 1.25 um2 of cells under the
+  target.
+- Tile inputs `scan_in[0]` to `scan_in[3]` still ask more than the ECO
+  round's limit, since their setup inside the tile takes no further delay
+  cell (run record r39).
+- The ECO round's log line FLW 956 counts the scan input step's delay cells
+  with those at hold endpoints left by repair (7 in r39, all of them the
+  scan input step's).
+- On the present machine, detailed routing took 88 minutes on the tile (r38:
+  32 on the same global route) and the tile's ECO round 2.5 hours, so a
+  `make signoff` from an empty build takes longer than 6 hours here.
 - The top's setup at SS was +0.1 ps in r38's first top, on the broadcast
   into tile 7, where its ECO round had left +25.08 ps in its own estimate.
 - The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
   last session then routes every net again, and the slack that it repaired
-  moves (by -24 ps of setup on r37's first tile).
+  moves (by -24 ps of setup on r37's first tile). On the tile of r38 and r39
+  the first session stops so at `u_input/u_skid/g_entry[10].entry[5]` SE,
+  after about 45 minutes here.
 - The tile's port buffers stand far from their pins, since global placement
   moves them after `buffer_ports` (the run record "r32 and r33").
 - Message number FLW 986 is given by three scripts (the top's clock
