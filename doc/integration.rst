@@ -352,9 +352,9 @@ Scan
 ----
 
 Every flip-flop is scanned except the reset synchronizers and the first stage
-of every synchronizer. Core chain *k* runs from ``scan_in[k]`` through chain
-*k* of tiles 0 to 7 and a share of the top's core flip-flops to
-``scan_out[k]``. From tile 7 the chain runs west through every other one of
+of every synchronizer. Core chain *k* runs from ``scan_in[k]`` through its
+head flip-flop at the west end (``u_scan_head``), chain *k* of tiles 0 to 7
+and a share of the top's core flip-flops to ``scan_out[k]``. From tile 7 the chain runs west through every other one of
 these flip-flops and back east through the rest, so that no scan hop spans
 the strip. The fabric flip-flops form chain 8, so no chain changes clock.
 The kit's scan flip-flop has only an inverted output, so some chains invert

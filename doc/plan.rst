@@ -251,9 +251,13 @@ above and ``scan_en`` and ``test_mode`` are 0. In ``shift``, both clocks run
 at 10 ns (100 MHz) with ``test_mode`` = 1, and ``scan_en`` is 1 while the
 chains shift. Every flop is scanned except the reset synchronizers and the
 first stage of each synchronizer. Each tile has eight core chains. At the
-top, core chain *k* runs from ``scan_in[k]`` on the west edge through chain
-*k* of tiles 0 to 7 and a share of the top's core flops to ``scan_out[k]`` on
-the east edge.
+top, core chain *k* runs from ``scan_in[k]`` on the west edge through its
+head register, chain *k* of tiles 0 to 7 and a share of the top's core flops
+to ``scan_out[k]`` on the east edge. The head registers (``u_scan_head``,
+one ``sxt_spine_data`` stage of eight bits at the west end) take
+``scan_in[7:0]`` on D and, once stitched, on SI as well, and hand tile 0 their
+inverted output, so that tile 0's scan inputs are launched by a register
+clocked with the top's own (Timing budgets).
 From tile 7 the chain runs west through every other one of its top flops and
 comes back east through the rest, because the scan flop checks its scan input
 at the functional period too, and a chain that began again at the west end
@@ -989,17 +993,27 @@ Timing budgets
 The profile and window budgets rest on the SRAMs' typical-only abstract
 views, so they are estimates until sign-off times the routed tile.
 
-A tile's scan inputs leave the top 10% of the period between the top's 30%
-outside and the tile's 60%, and a delay cell at the top takes about 40 ps
-of that at SS. The tile's ECO round therefore puts delay cells ahead of a
-scan input's first register, while that register's setup at SS keeps the
-round's margin and 50 ps, until the input asks the top for at most 163 ps of
-hold at FF in the round's own timing (``ECO_INPUT_HOLD_PORTS`` and
+A path from a ``scan_in`` port straight into tile 0 would have 10% of the
+period between the top's 30% outside and the tile's 60%, less the
+uncertainty, and it also needs hold delay at FF: the top's clock taps are
+delay cells set at SS, whose delay falls less from SS to FF than that of the
+tile's buffer tree, so at FF the top's registers, and the port budgets that
+count from their mean, lie ahead of the tile's registers. A delay cell takes
+about 40 ps of setup at SS for about 20 ps of hold at FF, and the window held
+about one cell. Each core chain therefore begins on a head register of the
+top at the west end, and the port's budget ends at that register. The path
+from the head register into tile 0 has the period less the tile's 60% and
+the register's clock to output, so hold repair can put delay there.
+
+The tile's ECO round also puts delay cells ahead of a scan input's first
+register, while that register's setup at SS keeps the round's margin and
+50 ps, until the input asks the outside for at most 163 ps of hold at FF in
+the round's own timing (``ECO_INPUT_HOLD_PORTS`` and
 ``ECO_INPUT_HOLD_LIMIT`` in ``flow/sxt_tile/finish.mk``). The round's timing
 counts the SDC's hold uncertainty and driving cell, which the view leaves
 out. The scan inputs' setup inside the tile is mostly taken by the hold
 delay that the tile's own repair puts there, so the limit is not met at
-every input.
+every input (run record r39).
 
 Estimates
 ---------

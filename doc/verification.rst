@@ -354,7 +354,11 @@ that it must reject.
        model) with the other clock stopped; each chain must show its
        expected length and inversion, and every scan flop must be on a
        chain. The expected split is derived from the count of scan flops as
-       the stitch deals them
+       the stitch deals them, with one head register (``u_scan_head``) at
+       the start of each of the top's core chains. The top's RTL bench does
+       not see the head registers, since the tile's RTL leaves ``scan_in``
+       unread and the chains exist only in the layout; this check is their
+       test
      - ``tests/cases/scan_cut_si.sed``, ``scan_extra_inverter.sed``,
        ``scan_extra_stage.sed``
    * - ``scripts/check_reset_x.sh``

@@ -394,10 +394,26 @@ module sxt_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic [TILES-1:0]       stage_empty;
   logic [TILES:0][7:0]    scan_chain;
+  logic [7:0]             scan_head;
 
   assign chain_valid[0] = 1'b0;
   assign chain_data[0] = '0;
-  assign scan_chain[0] = scan_in[7:0];
+
+  // Each core chain begins on a register of the top at the west end, which
+  // hands tile 0 its inverted output, as every scan stage passes on its QN.
+  // Tile 0's scan inputs are thereby launched by a register clocked with the
+  // top's own, not by the port, whose 30% budget leaves the port-to-tile
+  // path too little setup to carry the hold delay that the tile's first
+  // scan registers ask for at FF.
+  sxt_spine_data #(
+    .WIDTH(8)
+  ) u_scan_head (
+    .clk(clk_core),
+    .d(scan_in[7:0]),
+    .q(scan_head)
+  );
+
+  assign scan_chain[0] = ~scan_head;
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     logic        cfg_valid;

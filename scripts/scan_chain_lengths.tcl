@@ -1,9 +1,10 @@
 # Expected scan chains of a netlist, written for the shift testbench. The
 # lengths come from the count of scan flops and the rule by which the flow's
 # scan stitch splits them, never from a trace of the chains: the tile's flops
-# go into eight chains whose sizes differ by at most one, the top's core flops
-# are dealt round robin onto the eight chains after the tiles, and the top's
-# fabric flops form chain 8. Each stage is an SDFH, whose only output is QN,
+# go into eight chains whose sizes differ by at most one; at the top each core
+# chain begins on its head register (u_scan_head), the rest of the top's core
+# flops are dealt round robin onto the eight chains after the tiles, and the
+# top's fabric flops form chain 8. Each stage is an SDFH, whose only output is QN,
 # and the stitch adds no inverter, so a chain inverts exactly when its length
 # is odd.
 #
@@ -103,9 +104,26 @@ if { $level == "sxt_top" } {
   }
   puts "sxt_top: $core_flops scan flops on clk_core, $fabric_flops on clk_fabric, $tiles tiles"
 
+  # each core chain begins on one register of u_scan_head ahead of tile 0,
+  # and the rest of the top's core flops are dealt after the tiles
+  set heads 0
+  foreach flop [scan_flops] {
+    if { [string match u_scan_head* [get_full_name $flop]] } {
+      if { ![dict exists $core [get_full_name $flop]] } {
+        fail "chain head [get_full_name $flop] is not on clk_core"
+      }
+      incr heads
+    }
+  }
+  if { $heads != $core_chains } {
+    fail "sxt_top holds $heads chain heads, not $core_chains"
+  }
+  puts "sxt_top: $heads chain heads"
+  set dealt [expr {$core_flops - $heads}]
+
   set top_chains {}
   for { set k 0 } { $k < $core_chains } { incr k } {
-    set length [expr {$tiles * [lindex $chains $k 1] + [dealt_share $core_flops $core_chains $k]}]
+    set length [expr {1 + $tiles * [lindex $chains $k 1] + [dealt_share $dealt $core_chains $k]}]
     lappend top_chains [list clk_core $length]
   }
   lappend top_chains [list clk_fabric $fabric_flops]

@@ -204,6 +204,80 @@ if { [llength $tiles] == 0 } {
   }
 }
 
+# the top's chain heads: the registers of u_scan_head, one on each core
+# chain's scan_in, whose inverted output the RTL hands to tile 0. Each is
+# found by the port on its D pin and by the path from its QN to tile 0's
+# scan_in, which holds only inverters, and it is dealt to no chain's share.
+proc ::scan_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc ::scan_driver_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set heads {}
+if { [llength $tiles] > 0 } {
+  foreach flop $core_flops {
+    if { ![string match u_scan_head* [$flop getName]] } {
+      continue
+    }
+    set d_net [[$flop findITerm D] getNet]
+    set ports [expr {$d_net == "NULL" ? {} : [lmap bterm [$d_net getBTerms] { $bterm getName }]}]
+    if { [llength $ports] != 1 || ![regexp {^scan_in\[([0-9]+)\]$} [lindex $ports 0] -> k] || $k >= $core_chains } {
+      utl::error FLW 913 "chain head [$flop getName] has $ports on its D pin, not one core scan_in"
+    }
+    if { [dict exists $heads $k] } {
+      utl::error FLW 913 "two chain heads on scan_in\[$k\]"
+    }
+    dict set heads $k $flop
+  }
+  for { set k 0 } { $k < $core_chains } { incr k } {
+    if { ![dict exists $heads $k] } {
+      utl::error FLW 913 "no chain head on scan_in\[$k\]"
+    }
+    set head [dict get $heads $k]
+    set tile_input [[lindex $tiles 0] findITerm "scan_in\[$k\]"]
+    set net [$tile_input getNet]
+    set inverters {}
+    set driver [expr {$net == "NULL" ? "NULL" : [::scan_driver_inst $net]}]
+    while { $driver != "NULL" && $driver != $head && [string match INV* [[$driver getMaster] getName]]
+            && [llength $inverters] < 4 } {
+      lappend inverters $driver
+      set driver [::scan_driver_inst [[$driver findITerm A] getNet]]
+    }
+    if { $driver != $head || [llength $inverters] % 2 != 0 } {
+      utl::error FLW 913 "tile 0's scan_in\[$k\] is not the inverted output of [$head getName]"
+    }
+    # The head's QN is that inverted output: synthesis keeps the register's
+    # module, so the path holds two inverters, which give way to the QN net.
+    if { [llength $inverters] > 0 } {
+      $tile_input disconnect
+      $tile_input connect [[$head findITerm QN] getNet]
+      foreach inverter $inverters {
+        set output [::scan_driver_output $inverter]
+        if { $output != "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+          odb::dbInst_destroy $inverter
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+  }
+  set core_flops [lmap flop $core_flops {
+    expr {[string match u_scan_head* [$flop getName]] ? [continue] : $flop}
+  }]
+}
+
 if { [llength $tiles] == 0 } {
   set chains [::scan_partition $core_flops $core_chains]
 } else {
@@ -216,8 +290,17 @@ for { set k 0 } { $k < $core_chains } { incr k } {
   # west through every other flop and back east through the rest. A chain
   # that began again at the west end missed setup by 278 ps (run r15),
   # because the scan flop checks its scan input at the functional period too.
+  # At the top the chain's head register takes scan_in on SI as on D, and
+  # tile 0's scan_in stays on the head's output as the RTL gives it, so the
+  # stitch runs on from tile 0's scan_out.
   set items {}
+  set chain_head [::scan_port $block "scan_in\[$k\]"]
   foreach tile $tiles {
+    if { [dict exists $heads $k] && $tile == [lindex $tiles 0] } {
+      ::scan_link $block $chain_head [[dict get $heads $k] findITerm SI] scan_chain_${k}_head
+      set chain_head [$tile findITerm "scan_out\[$k\]"]
+      continue
+    }
     lappend items [list [$tile findITerm "scan_in\[$k\]"] [$tile findITerm "scan_out\[$k\]"]]
   }
   set flops [lindex $chains $k]
@@ -236,8 +319,8 @@ for { set k 0 } { $k < $core_chains } { incr k } {
     lappend items [::scan_flop_item $flop]
   }
   ::scan_stitch_chain $block scan_chain_$k \
-    [::scan_port $block "scan_in\[$k\]"] $items [::scan_port $block "scan_out\[$k\]"]
-  utl::info FLW 912 "scan chain $k: [llength $tiles] tiles, [llength [lindex $chains $k]] flops"
+    $chain_head $items [::scan_port $block "scan_out\[$k\]"]
+  utl::info FLW 912 "scan chain $k: [dict size [dict filter $heads key $k]] head, [llength $tiles] tiles, [llength [lindex $chains $k]] flops"
 }
 
 if { [llength $fabric_flops] > 0 } {
