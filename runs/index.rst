@@ -426,6 +426,18 @@ its repair; r10 and r11 are sign-off's, with extracted parasitics.
        129.3 to 163.1 ps (``scan_in[0]`` 161.3, r38: 174.3)
      - tile cell area 6,609.9 um2, 53.995% routed (under the 54% target);
        die unchanged
+   * - r41
+     - 17e4ce0 (``make signoff``; tile from its placement, top from its
+       floorplan), ``FLOW_CORES=12``
+     - tile, top
+     - routed; tile SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on its
+       pending list and record only; flat hold at SS -0.1 ps on one scan hop
+     - tile +8.6; top +17.7; flat +9.8
+     - 0
+     - tile +3.66; top +6.1; flat at FF +3.7, at SS -0.1
+     - 0
+     - 0 at both levels; top IR 1.60%
+     - tile 6,609.9 um2, 53.995%; top cells 3,254.3 um2
 
 Records: ``r01_first_synthesis.rst``, ``r02_scan_enable_budget.rst``,
 ``r03_synthesis_192.rst``, ``r04_tile_outline.rst``,
@@ -454,11 +466,15 @@ from placement, and block-input buffers in the ECO round", run r35 as
 timed scan mode", run r36 as "r36: the top with a scan enable tree and
 bounded scan_en crossings", run r37 as "r37: the tile with the element
 live mask", run r38 as "r38: the tile's tree fixes for the length
-register, the chain heads and the rail ends", and run r39 as "r39: the
-tile's scan inputs take their own hold delay, from an empty build". Run r21 was a start of ``make
+register, the chain heads and the rail ends", run r39 as "r39: the
+tile's scan inputs take their own hold delay, from an empty build", and run
+r41 as "r41: the top's scan chains begin on a head register, from
+synthesis". Run r21 was a start of ``make
 signoff`` on d65ed19 that was stopped in the top's placement for r22.
 Sign-off's recorded figures are in ``signoff.csv`` (the tile's from r38,
-the top's from r36), the routed top of r36 in ``sxt_top_final.png``,
+the top's from r41 but for its wire length, r36's, within 0.3% of
+r41's), the routed top of
+r41 in ``sxt_top_final.png``,
 the routed tile's picture of r39 in ``sxt_tile_final.png``, the placed top
 of r24 in ``sxt_top_placed.png``, the west end of r36's routed top in
 ``sxt_top_final_west.png`` and the strip from 640 to 820 um of r33's routed

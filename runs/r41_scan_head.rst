@@ -117,8 +117,11 @@ after tile 7. Sign-off's timing with the tile's view passes at that pin,
 and the ECO round's own timing did too (its worst hold was +9.54 ps).
 
 After the run, the two hold rows and the cell area row left
-``signoff/pending``, and ``signoff run --record --only exceptions`` renewed
-the excepted endpoints in ``signoff.csv`` from the same build.
+``signoff/pending``. On the same build, ``signoff run --record --only
+exceptions`` and ``--record --only placement,size,power,slack,constrained``
+(each with its own ``--out``) wrote the top's figures to ``signoff.csv``;
+its ``slack`` then passed with 36 of 36 items. The wire length stays r36's
+(388,052 um, 0.2% above r41's), since the routing check was not run again.
 
 Open
 ----

@@ -18,41 +18,37 @@ profile banks and the window SRAM, over the south band with the element array.
 
 ## Targets and measured results
 
-The figures are those of run r36 (the run record "r36: the top with a scan
-enable tree and bounded scan_en crossings"): the top built from synthesis by
-`make signoff FLOW_CORES=12` of commit f0f2226, on r35's tile, whose stages
-its stamps found current, and every check run by `make signoff
-FLOW_CORES=12` of bbef51a, which found both levels current. The tile's
-build figures are r35's (`make build-tile` of 948802d from an empty build).
-Run r36's tile carries the 192 element live flags of the RTL before
-d3a1f66; the present RTL decodes the live mask from the stored query length
-instead, and its tile is run r39 ("r39: the tile's scan inputs take their
-own hold delay, from an empty build"), which passes sign-off alone; the top
-has not yet been judged on it (Status). The SRAMs have
-typical-only timing views, derated 10%, so every timing figure that touches
-them is an estimate. Release 1.0 is run r17; nothing since has been through
-a release run.
+The figures are those of run r41 (the run record "r41: the top's scan
+chains begin on a head register, from synthesis"): `make signoff
+FLOW_CORES=12` of 17e4ce0, which built the tile from its placement and the
+top from its floorplan and ran every check. The present RTL and flow are
+those of 17e4ce0. The design is not signed off: in r41 the top's sign-off
+failed only on its pending list (rows that nothing fails under any more,
+and its recorded figures), and the flat timing checks at SS read -0.1 ps of
+hold on one scan hop (Status). The SRAMs have typical-only timing views,
+derated 10%, so every timing figure that touches them is an estimate.
+Release 1.0 is run r17; nothing since has been through a release run.
 
-| Target (requirements) | Measured in r36 |
+| Target (requirements) | Measured in r41 |
 |---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile +5.9 ps; top +13.6 ps; flat +5.9 ps |
-| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | passes; flat +34.4 ps |
-| Hold at FF, 8 ps uncertainty | tile +4.0 ps; top +2.0 ps in both modes; flat +2.0 ps in both modes |
-| Scan shift at 100 MHz, `scan_en` timed to every SE pin | tile: setup +2,011 ps, hold +4.0 ps; top: setup +650 ps at SS, hold +2.0 ps at FF; flat: setup +650 ps at SS, hold +2.0 ps at FF |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | tile +8.6 ps; top +17.7 ps; flat +9.8 ps |
+| Fabric clock 800 MHz (1,250 ps), 38 ps setup uncertainty | passes; flat +37.7 ps |
+| Hold at FF, 8 ps uncertainty | tile +3.66 ps; top +6.1 ps in both modes; flat +3.7 ps in both modes; flat at SS -0.1 ps on one scan hop (Status) |
+| Scan shift at 100 MHz, `scan_en` timed to every SE pin | tile: setup +1,724 ps, hold +3.66 ps; top: setup +656 ps at SS, hold +6.1 ps at FF; flat: setup +656 ps at SS, hold +3.7 ps at FF |
 | Ingress 500 ps, egress 625 ps input and output delay | in the SDC |
 | Throughput one residue per core cycle (goal 990 per kilocycle) | 1000 residues per kilocycle (top bench) |
 | Seed-to-record latency equal to the model, cycle for cycle | 1,681 seeds, all equal |
 | No netlist contains `fakeram_256x128` | 8 netlists of both levels checked, none |
 | Stall holds the broadcast within 7 core cycles | 6 cycles at most, 793 stalls; skid FIFO peak 11 of 16 entries |
-| SLVT at most 28% of cells | 0.61% of the tile's cells, 0.64% of the top's, 0.62% of the block's |
-| Utilization 54% per tile | 54.3% routed, over the target (Status); r39's tile on the present RTL 53.995%; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
+| SLVT at most 28% of cells | 0.48% of the tile's cells, 1.07% of the top's, 0.52% of the block's |
+| Utilization 54% per tile | 53.995% routed; die 156.384 x 164.160 um (25,672 um2, locked at most 25,700) |
 | Plain channels between tiles at most 12 um | 8.06 to 8.11 um on the top's final database, spine 12.42 um |
 | Layers: tile M1-M6, top M1-M7, M8 and M9 for power only | sign-off's routing check passes at both levels |
-| Scan: full scan, 100 MHz shift | 8 chains a tile (7,623 flops), 9 at the top (64,582 flops); shift simulation passes on both final netlists |
-| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.98%; top 1.61% |
-| Power at the workload | tile 81.8 mW; top 665.1 mW with the eight tiles |
-| About 222,000 cells, 26,000 a tile | tile 43,957 synthesized cells (r37, present RTL: 43,274); top 16,575 |
-| Sign-off (`signoff run`, every check, both levels) | tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (30 checks) |
+| Scan: full scan, 100 MHz shift | 8 chains a tile (7,431 scan flops), 9 at the top (63,054 scan flops, each core chain starting on its head register); shift simulation passes on both final netlists |
+| Static IR drop at most 3% (tile 1.0%, top 2.0%) | tile 0.91%; top 1.60% |
+| Power at the workload | tile 81.3 mW; top 661.8 mW with the eight tiles |
+| About 222,000 cells, 26,000 a tile | tile 43,274 synthesized cells; top 16,599 |
+| Sign-off (`signoff run`, every check, both levels) | tile SIGNOFF PASS (29 checks); top SIGNOFF FAIL with 28 checks passed, `slack` and `record` failing only on rows of its pending list and one recorded figure (Status) |
 
 ## Use
 
@@ -111,62 +107,52 @@ time into `build/platform` without the withdrawn shape.
 
 ## Status
 
-Both levels pass sign-off in run r36, on the RTL before the live mask: the
-tile (r35's, SIGNOFF PASS, 27 checks, setup +5.9 ps and hold +4.0 ps) and
-the top (SIGNOFF PASS, 30 checks, setup +13.6 ps at SS and hold +2.0 ps at
-FF). The `shift` mode times `scan_en` to every SE pin at both levels
-(review cases R50 and R51). Every own check of r36 passes but the tile's
-floorplan check (utilization 54.3%).
+The design is not signed off. The last layout of both levels that passed
+sign-off together is run r36 (tile of 948802d, top of f0f2226), on the RTL
+before the element live mask, with the tile at 54.3% of its core. The last
+finished layout of each level is run r41's, of 17e4ce0.
 
-The present RTL replaces the 192 element live flags by a mask decoded from
-the stored query length (plan, Units and data flow), with the same function
-in every cycle. Its tile of run r39 ("r39: the tile's scan inputs take their
-own hold delay, from an empty build"), built by `make build-tile
-FLOW_CORES=12` from an empty build, passes sign-off alone (SIGNOFF PASS, 29 checks,
-setup +8.6 ps at SS, hold +3.66 ps at FF, port skew 36.5 ps, IR 0.909%)
-and the floorplan check (53.995% of the core), and its scan, reset and clock
-tree checks pass. The tree hook clocks the query length register on an
-early leaf of its own, begins each scan chain on an ungated register near
-the port registers' mean, and keeps clock drivers off the rails' ends
-(plan, Clock trees). The tile's ECO round puts delay cells ahead of a scan
-input's first register while its setup allows, so that tile 0's
-`scan_in[0]` asks the top for 161.3 ps of hold at FF in the fast view, in
-place of r38's 174.3 ps (plan, Timing budgets).
-
-The top has not been built on r39's tile. In r38, on a tile whose view asked
-174.3 ps there, the top missed hold by 0.1 ps at FF at tile 0's
-`scan_in[0]` in sign-off's timing and by 0.2 ps in the flat FF checks, and
-its cell area (3,415.4 um2) lay over 2% above the recorded 3,220.0 um2, so
-`make signoff` of 14c040b fails on those three items (run record r38).
+Run r41 ("r41: the top's scan chains begin on a head register, from
+synthesis") is `make signoff FLOW_CORES=12` of 17e4ce0, the present RTL and
+flow. The tile, built from its placement, passes sign-off (SIGNOFF PASS, 29
+checks, setup +8.6 ps at SS, hold +3.66 ps at FF, port skew 36.5 ps, IR
+0.91%) at 53.995% of its core, and every own check of the tile passes. The
+top holds a head register on each core chain's `scan_in` at the west end,
+which launches tile 0's scan inputs on the top's clock (plan, Timing
+budgets); in r38 the path from the port missed hold at FF into tile 0. In
+r41 sign-off's timing of the top passes in both modes at both corners
+(setup +17.7 ps at SS, hold +6.1 ps at FF), and so do DRC, LVS and every
+other check but two: `slack` failed on the two hold rows of
+`signoff/pending` under which nothing fails any more, and `record` on the
+row for the cell area (3,254.3 um2, back within 2% of the recorded 3,220.0)
+and on the excepted endpoints (11,534 against 11,510). Those rows are
+removed, and the top's figures were written to `runs/signoff.csv` by
+`signoff run --record --only` on r41's build (all but the wire length,
+r36's, within 0.3%), where `slack` then passed. Every own check of the top passes
+but flat timing at SS: `own-flat-func-slow` and `own-flat-shift-slow` read
+-0.1 ps of hold at SS on the scan hop from tile 7's last chain-4 register to
+`u_egress_fifo/g_entry[5].stored[43]` SI, where sign-off's timing with the
+tile views passes.
 
 Open:
 
-- The top on r39's tile, and one `make signoff` of both levels: its top
-  timing at tile 0's `scan_in[0]` and the top's figures, which then go into
-  `runs/signoff.csv` by `signoff run --record` (its cell area moved from
-  3,220.0 to 3,415.4 um2 in r38). `signoff/pending` keeps the floorplan row
-  until then. The tile's utilization leaves 1.25 um2 of cells under the
-  target.
-- Tile inputs `scan_in[0]` to `scan_in[3]` still ask more than the ECO
-  round's limit, since their setup inside the tile takes no further delay
-  cell (run record r39).
-- The ECO round's log line FLW 956 counts the scan input step's delay cells
-  with those at hold endpoints left by repair (7 in r39, all of them the
-  scan input step's).
-- On the present machine, detailed routing took 88 minutes on the tile (r38:
-  32 on the same global route) and the tile's ECO round 2.5 hours, so a
-  `make signoff` from an empty build takes longer than 6 hours here.
-- The top's setup at SS was +0.1 ps in r38's first top, on the broadcast
-  into tile 7, where its ECO round had left +25.08 ps in its own estimate.
-- The ECO round's routing can stop on DRT-1231 on pins it did not touch; its
-  last session then routes every net again, and the slack that it repaired
-  moves (by -24 ps of setup on r37's first tile). On the tile of r38 and r39
-  the first session stops so at `u_input/u_skid/g_entry[10].entry[5]` SE,
-  after about 45 minutes here.
+- The flat hold at SS on the scan hop out of tile 7 (-0.1 ps), which needs
+  the top's ECO round to keep margin at that pin, and then one `make
+  signoff` of the landing commit with the top's figures recorded by
+  `signoff run --record`.
+- The tile's scan inputs `scan_in[0]` to `scan_in[3]` ask more than the tile
+  ECO round's limit (run record r39); with the head register the top's
+  timing meets them.
+- On this machine type `make signoff` from an empty build takes about 5
+  hours (r41: tile 104 minutes, top 115 minutes, checks about an hour).
+- The ECO round's routing can stop on DRT-1231 on pins it did not touch; on
+  the tile the first session stops so at
+  `u_input/u_skid/g_entry[10].entry[5]` SE, and the second routes clean.
 - The tile's port buffers stand far from their pins, since global placement
   moves them after `buffer_ports` (the run record "r32 and r33").
 - Message number FLW 986 is given by three scripts (the top's clock
   balance, the scan enable tree and the ECO round), so a log search on it
   finds all three.
 - The flow's stamps hold the thread count, so a build at another
-  `FLOW_CORES` redoes its stages.
+  `FLOW_CORES` redoes its stages, and the tile's placement stamp hashes the
+  scan stitch, which both levels read.
