@@ -1026,7 +1026,7 @@ and its FIFOs shrank by a quarter while the four unit columns stayed as they
 were. At 192 elements the block is still 63% over the estimate, and no
 smaller array is allowed. The function is complete and nothing is padded or
 cut, so the planned size is the synthesized one: 43,274 cells a tile and
-362,767 for the block (runs r37 and r36).
+362,791 for the block (runs r37 and r41).
 
 .. list-table::
    :header-rows: 1
@@ -1043,17 +1043,17 @@ cut, so the planned size is the synthesized one: 43,274 cells a tile and
      - 12
    * - top logic
      - about 14,000
-     - 16,575
-     - 3,624
+     - 16,599
+     - 3,632
      - 0
    * - block, eight tiles and the top
      - about 222,000
-     - 362,767
-     - 64,544
+     - 362,791
+     - 64,552
      - 96
 
 The planned counts are the standard cells of the synthesized netlists that
-sign-off read, the tile's in run r37 and the top's in run r36, and they
+sign-off read, the tile's in run r37 and the top's in run r41, and they
 leave out the SRAMs and the tile instances. The flip-flops are those of the same netlists; the tile has 128
 clock gates besides and the top 16. Scan, the clock trees and the repairs
 come after synthesis and are not counted here.
